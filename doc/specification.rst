@@ -1,0 +1,504 @@
+=====================================
+MAREEBA-RXA Replica-Exchange Annealer
+=====================================
+
+1. Design
+=========
+
+MAREEBA-RXA is a replica-exchange Ising annealer tile. It holds one fully
+coupled problem of 256 spins with signed 4-bit couplings and anneals 32
+replicas of that problem at once, each replica at a temperature taken from a
+programmed ladder of 32 positions. Neighbouring positions exchange their
+replicas at a programmed interval. The tile is built in the ASAP7 kit and
+closed at 1.067 GHz (937 ps) at the slow corner (SS, 0.63 V, 100 C). It is
+one of 32 identical tiles in an annealing accelerator, so its outline, its
+pin edge and its upper metal are set by the chip.
+
+The tile has two levels. Four copies of the hardened partition
+``rxa_partition`` each anneal eight replicas. The top level ``rxa_tile`` holds
+the coupling store, the row arbiter and crossbar, the exchange unit, the load
+and readout streams and the AHB-Lite register interface.
+
+The formulation, the signed 4-bit couplings and the trial rule follow
+*Scalable Fully-Coupled Annealing Processing System Implementing 4096 Spins
+Using 22nm CMOS LSI*, sections II and III. That work anneals one replica with
+many parallel trials. This tile adds the replica ladder and the exchange
+between its positions.
+
+The ports, registers and packet formats are given in the interface
+specification (*MAREEBA-RXA Interface*). Sizes in this document are those of
+``LANES`` = 32, which the locked throughput goal of 128 trials per cycle
+requires (section 10.1).
+
+2. Formulation
+==============
+
+2.1 Spins, couplings and fields
+-------------------------------
+
+A spin s_i is +1 or -1 and is stored as one bit, 0 for +1 and 1 for -1. The
+coupling J_ij is a signed 4-bit value from -8 to 7. The tile reads row k of
+the coupling store when spin k flips and adds it to the fields of all spins,
+so the host must store a symmetric matrix (J_ij = J_ji).
+
+The local field of spin i is
+
+   h_i = (sum over j /= i of J_ij s_j) + b_i
+
+The diagonal J_ii is not part of the field. The external field b_i is folded
+into the loaded field and is not stored separately. The host must leave J_ii
+out of the fields that it loads. The tile masks J_kk to zero when it applies
+the flip of spin k, whatever the store holds at that place.
+
+A field is a 15-bit two's-complement value. The host must keep every |h_i|
+below 2^14 for every spin state, which bounds b_i by
+2^14 - 1 - (sum over j /= i of |J_ij|). Field arithmetic wraps at 15 bits.
+
+2.2 Energy
+----------
+
+The energy of a replica is
+
+   E = -(sum over i < j of J_ij s_i s_j) - (sum over i of b_i s_i)
+
+Flipping spin k changes it by dE = 2 s_k h_k, with s_k and h_k taken before
+the flip. Each replica's energy is held in a 24-bit two's-complement register
+that the host loads with the state, and the tile adds dE at each flip. Energy
+arithmetic wraps at 24 bits.
+
+3. Annealing step
+=================
+
+3.1 Trial and selection
+-----------------------
+
+A step of one replica tests all 256 spins against the replica's temperature T
+(14-bit unsigned). For spin i the tile draws a random sign r_i and a random
+priority p_i of 10 bits (section 6). The spin is a candidate when the sign of
+h_i + r_i T differs from s_i. A sum of exactly zero counts as positive, so
+spin i (with s_i = +1) is a candidate exactly when h_i + r_i T < 0, and spin i
+with s_i = -1 is a candidate exactly when h_i + r_i T >= 0.
+
+Among the candidates the one with the highest priority is chosen. Ties go to
+the lower spin index. A step with no candidate flips nothing. The chosen spin k
+gives the flip decision (k, s'_k = -s_k) and the energy change 2 s_k h_k, which
+is added to the replica's energy when the decision is made. The replica's step
+count (24 bits, wrapping) is incremented with every decision, whether or not
+a spin was chosen.
+
+3.2 Applying a flip
+-------------------
+
+The flip decided in step n is applied in step n+1, during the same pass that
+tests the spins for step n+1. Applying flip k adds 2 s'_k J_ik to every field
+h_i (i /= k) and sets s_k to s'_k. The fields and spins tested in step n+1 are
+the ones after this update. A run ends with an apply-only frame (section 4.5),
+so after a run the spins, fields, energy and step count of every replica
+describe the same state.
+
+4. Partition schedule
+=====================
+
+4.1 Frames and slots
+--------------------
+
+Each partition anneals eight local replicas (0 to 7) with one datapath of 32
+lanes. The 256 spins of a replica form eight groups of 32 spins, and group g
+holds spins 32g to 32g+31, spin 32g+l on lane l. A frame is 64 slots. In slot
+t of a frame the datapath takes replica t mod 8 and group t div 8, so the
+eight groups of a replica are eight slots apart and each frame holds one pass
+of every replica. Frame n of a run is step n of all eight replicas.
+
+4.2 Pipeline
+------------
+
+Each slot passes through three stages on consecutive cycles. The pipeline
+advances one slot per cycle unless it is frozen (section 4.4).
+
+The stages of one slot are listed below.
+
+===== ======================= =================================================
+Stage Cycle                   Action
+===== ======================= =================================================
+R     c                       field read address {replica, group} to the eight
+                              field macros
+U     c+1                     pending flip applied to the 32 fields and spins,
+                              trial of the 32 lanes, updated words written
+                              back through the second port, candidates
+                              registered
+S     c+2                     32-way selection, merged into the replica's
+                              running best; at group 7 the decision register
+                              is loaded
+===== ======================= =================================================
+
+A replica's word is read again 64 slots after it is written, so no read meets
+its own pending write. The running best carries the priority, spin index,
+field and spin of the best candidate so far in the pass. Groups are processed
+in increasing order, so a later group's candidate replaces the running best
+only with a strictly higher priority.
+
+4.3 Row loop
+------------
+
+Each pass that applies a flip needs the coupling row of that flip, which the
+coupling store returns as eight 128-bit slices, slice g holding J_k,32g+l on
+bits 4l+3 to 4l. The slot of group g needs slice g at its U stage.
+
+The decision of replica r in step n is registered at the end of the S stage of
+its group 7 slot, which is frame cycle 58+r. Its group 0 slot of step n+1
+reaches the U stage in frame cycle 65+r. The decision is therefore valid 6
+cycles before the first slice of its row is needed, inside the 9 cycles that
+the architecture allows for the partition's row buffering.
+
+The loop without contention takes the cycles below. Cycle 0 is the cycle in
+which the partition drives the request.
+
+===== ================= =====================================================
+Cycle Place             Action
+===== ================= =====================================================
+0     partition         request driven on ``row_req_*`` from the decision
+                        register or the request queue
+1     top, arbiter      requests of the four partitions arbitrated, equal
+                        (row, slice) requests merged, bank address registered
+2     coupling bank     read, crossbar selection, slice registered at the
+                        store's edge facing the partition
+3     partition         slice registered into the slice buffer
+4-5   partition         spare; the slice waits in the slice buffer
+6     partition         U stage uses the slice (group 0 slot)
+===== ================= =====================================================
+
+A slice that the arbiter delays by up to two cycles therefore costs nothing.
+Slots of a replica whose pending flip is empty need no slice and make no
+request.
+
+The partition issues at most one request per cycle, in slot order, with an
+issue pointer that runs ahead of the pipeline. The pointer may be at most 7
+slots ahead of the last slot that completed its S stage, which is the earliest
+point at which the decision for a group 0 slot is known, and it may hold at
+most 8 requests in flight or slices buffered (the slice buffer has 8 entries).
+The top keeps a request queue of 8 entries for each partition, which therefore
+never overflows.
+
+4.4 Freeze
+----------
+
+The whole pipeline of a partition freezes in any cycle in which the slot at
+the U stage needs a slice that is not yet in the slice buffer, or in which it
+waits for temperatures (section 5.3). In a frozen cycle no stage advances, no
+field is written, the random source does not advance and no counter of the
+frame moves, so results never depend on freezes. Each frozen cycle counts as
+one stall cycle of the partition. The stall rate is the share of partition
+cycles frozen during a run.
+
+4.5 Runs
+--------
+
+A run of N steps (register ``STEPS``) is frames 1 to N, followed by one
+apply-only frame. The apply-only frame applies every pending flip and makes no
+trial, no random draw and no decision. The flip table is then cleared. A run
+with N = 0 is the apply-only frame alone. Loading the state of a replica also
+clears its flip table entry.
+
+All partitions start frame 1 in the same cycle. Each then runs its own frames
+and freezes on its own, so partitions drift apart by the stalls that each has
+had. They meet again at exchange events (section 5.3).
+
+A stop (``CONTROL.STOP``) sets the effective run length for every partition
+to the smaller of N and c + 2, where c is the largest number of steps that any
+partition has completed when the stop takes effect. Every partition can reach
+that step, since none is further than step c + 1. The effective length also
+governs which exchange events are performed (section 5.2). A stop does not
+change ``STEPS``.
+
+5. Replica exchange
+===================
+
+5.1 Ladder and events
+---------------------
+
+The ladder has 32 positions. Position 0 is the coldest. The host programs for
+each position p a temperature T_p (14-bit unsigned) and an inverse
+temperature B_p (16-bit unsigned) already scaled by log2(e). The position map
+says which replica stands at each position. A replica's temperature is the
+T of its position.
+
+With a non-zero interval M (register ``INTERVAL``), exchange event k (k = 1,
+2, ...) follows step kM. Odd events compare positions (0,1), (2,3) up to
+(30,31), and even events compare (1,2), (3,4) up to (29,30). The pairs are
+evaluated in increasing position order.
+
+5.2 Acceptance
+--------------
+
+For a pair at positions p and p+1 holding replicas a and b, with energies E_a
+and E_b taken at the end of step kM, the tile forms
+
+   D = (B_p - B_p+1) (E_a - E_b)
+
+as a signed product. One 16-bit draw u is taken from the exchange random
+source for every pair evaluated (section 6.2). The swap is accepted when
+D >= 0. For D < 0, with x = -D, n = x >> 16 and j = (x >> 12) mod 16, the
+swap is accepted when u < (F[j] >> n), where F[j] = round(65536 x 2^(-j/16))
+is given in the table below. For n >= 17 the threshold is zero.
+
+== ======== == ======== == ======== == ========
+j  F[j]     j  F[j]     j  F[j]     j  F[j]
+== ======== == ======== == ======== == ========
+0  65536    4  55109    8  46341    12 38968
+1  62757    5  52773    9  44376    13 37316
+2  60097    6  50535    10 42495    14 35734
+3  57549    7  48393    11 40693    15 34219
+== ======== == ======== == ======== == ========
+
+An accepted swap exchanges the replicas of the two positions in the map, so
+each of the two replicas takes the other position's temperature.
+
+Event k is performed only when kM + 2 is not beyond the effective run length.
+Otherwise its energies are discarded, so the position map and the temperatures
+agree when a run ends.
+
+5.3 Timing of an event
+----------------------
+
+A partition sends each replica's energy as its step kM decision is made,
+tagged with the parity of k. The exchange unit keeps two energy snapshots for
+each replica, selected by that parity. Once all 32 energies of event k are in,
+it evaluates one pair per cycle, updates the map and then sends every replica
+its temperature, T of its position, eight replicas per partition in eight
+cycles.
+
+A partition keeps two pending temperature sets, one for each event parity.
+The temperatures of event k apply from step kM + 2. When a partition's
+group 0 slot of replica 0 in frame kM + 2 reaches the U stage, the pending set
+of event k replaces the current temperatures of all eight replicas. If that
+set has not arrived, the partition freezes until it does.
+
+A partition cannot start step kM + 2 before event k is evaluated, and event
+k + 2 needs its energies of step (k+2)M, which is later than kM + 2. The two
+snapshots and the two pending sets therefore never hold more than the events
+k and k + 1, even at M = 1 with partitions that drift apart.
+
+Without conflicts, event k's energies are all in at frame cycle 66 of step kM,
+and its temperatures reach the partitions about 30 cycles into step kM + 1,
+about 30 cycles before they are needed. An exchange therefore costs no cycles
+when the row loop does not stall.
+
+At the start of a run, before frame 1, the exchange unit sends every replica
+the temperature of its position.
+
+6. Random sources
+=================
+
+6.1 Trial source
+----------------
+
+Each partition has one trial source of eleven 32-bit xorshift generators
+X_0 to X_10. The state of X_j is loaded at the start of a run from the
+partition's seed register S as S xor C_j, with C_j = (j + 1) x 0x9E3779B9
+modulo 2^32. A state that would be zero is loaded as 0x9E3779B9 instead.
+
+One step of a generator is
+
+   x = x xor (x << 13);  x = x xor (x >> 17);  x = x xor (x << 5)
+
+on 32 bits. All eleven generators step once for every slot whose trial is
+made, and never in a frozen cycle or in the apply-only frame. The values after
+the step serve that slot: lane l gets the sign r_l = -1 when bit l of X_0 is 1
+(else +1), and the priority whose bit b (b = 0 to 9) is bit l of X_b+1.
+
+6.2 Exchange source
+-------------------
+
+The exchange unit has one 32-bit xorshift generator of the same step, loaded
+at the start of a run from register ``XSEED`` (0x9E3779B9 if zero). It steps
+once for every pair evaluated, and the draw u is its low 16 bits after the
+step.
+
+Equal seeds in the four partitions give four partitions the same trial
+draws, which with equal replica states gives conflict-free stimulus for the
+row loop (section 7.2).
+
+7. Coupling store and row arbiter
+=================================
+
+7.1 Coupling store
+------------------
+
+The 256 x 256 matrix is held as full rows in eight single-port banks of
+256 words of 128 bits. Bank k mod 8 holds row k, at address
+{k div 8, slice}. Row k's slice s holds J_k,32s+l for lanes l = 0 to 31.
+
+7.2 Arbitration
+---------------
+
+Each cycle the arbiter looks at the head request of each partition's queue.
+Heads with equal (row, slice) are merged into one bank read that is delivered
+to every partition that asked for it. A bank serves one read per cycle. Among
+heads for different reads on one bank, the head that has waited longest wins;
+among equal waits, a round-robin pointer for that bank decides, starting from
+the partition after the last one that bank served. A head that loses stays at
+the head, and the partition's later requests wait behind it, so every
+partition receives its slices in the order that it asked for them.
+
+Arbitration takes one cycle. Reads on different banks in one cycle are
+independent. Stimulus in which every cycle's heads either share one (row,
+slice) or lie on different banks never stalls.
+
+8. Control, load and readout
+============================
+
+8.1 Registers and runs
+----------------------
+
+The registers are reached over AHB-Lite on ``fab_clk`` and live in the core
+domain, except the interrupt registers, which live in the fabric domain. A
+crossing with a four-phase handshake carries each access (section 9.3).
+
+A run starts when ``CONTROL.START`` is written and neither stream is inside a
+packet and no readout is open. Until then the start is pending
+(``STATUS.START_PENDING``), and no new input packet is accepted. The run first
+sends the temperatures (section 5.3), then starts frame 1 in every partition.
+It ends when every partition has finished its apply-only frame, and
+``STATUS.DONE`` and the interrupt status are then set.
+
+The configuration registers (``STEPS``, ``INTERVAL``, seeds, stamp steps,
+ladder and position map) can be written only while no run is active or
+pending. A write to them during a run completes with an ERROR response and no
+effect. Every register can be read at any time.
+
+8.2 Counters
+------------
+
+The counters are cleared when a run starts. ``STEP_COUNT`` gives the number
+of steps that every partition has completed. ``RUN_CYCLES`` counts core cycles
+from the start of frame 1 to the end of the run. ``STALL_CYCLES`` adds the
+stall cycles of the four partitions. ``SWAPS`` counts accepted swaps.
+``STAMP_A`` and ``STAMP_B`` hold the value of ``RUN_CYCLES`` in the cycle in
+which ``STEP_COUNT`` reached ``STAMP_STEP_A`` and ``STAMP_STEP_B``. Over whole
+frames in steady state, with a = ``STAMP_STEP_A`` and b = ``STAMP_STEP_B``,
+
+   trials per cycle = 8192 (b - a) / (STAMP_B - STAMP_A)
+
+since each step of the 32 replicas is 8192 trials, and the stall rate of a
+run is ``STALL_CYCLES`` / (4 ``RUN_CYCLES``).
+
+8.3 Load and readout
+--------------------
+
+The input stream carries packets that write a coupling row, write a replica's
+state, or read either back. The output stream returns read data. Input
+packets are accepted only while no run is active or pending. A read is open
+from the acceptance of its command until its last output beat is taken, and
+while a read is open no input beat is accepted. A start therefore never comes
+between a read command and its data, and the data read is the state before
+the start.
+
+9. Clocks, resets and modes
+===========================
+
+9.1 Clocks
+----------
+
+The clocks are listed below.
+
+============ =========== ============================ ===================
+Clock        Port        Function                     Scan shift
+============ =========== ============================ ===================
+``core_clk`` ``core_clk`` 937 ps, datapath, streams,  10 ns
+                          registers
+``fab_clk``  ``fab_clk``  2.5 ns, AHB-Lite slave and   10 ns
+                          interrupt, asynchronous to
+                          ``core_clk``
+============ =========== ============================ ===================
+
+The core clock is the clock of the memory controller that feeds problems, so
+the streams cross no clock boundary. Setup uncertainty is 30 ps on the core
+clock and 75 ps on the fabric clock, and hold uncertainty is 8 ps on both.
+
+9.2 Resets
+----------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs, each
+synchronised in its own domain by two flip-flops. Every flip-flop has a
+synchronous reset, because no scan flip-flop of the kit has an asynchronous
+one. Each reset must be held low for at least 8 cycles of ``fab_clk``
+(20 ns). The clock gate wrapper ``rxa_clock_gate`` ORs its domain's
+synchronised reset into the enable, so every gated flip-flop is clocked while
+its reset is asserted.
+
+A core reset alone clears the datapath, streams, registers, position map (to
+the identity) and run state, and aborts a run. While it lasts, ``in_ready``
+and ``out_valid`` are low, and every AHB transfer completes with an ERROR
+response and no effect. The stream partners share ``core_rst_n``, so a core
+reset ends both ends of each stream at once.
+
+A fabric reset alone clears the AHB slave and the interrupt registers. A run
+in progress continues, and its end sets the interrupt status as usual once
+the reset is over.
+
+9.3 Register crossing
+---------------------
+
+Each AHB access is held in the fabric domain while a request level crosses to
+the core domain and an acknowledge level returns (four phases). The address,
+direction and write data registers of the request are not reset, and the
+request level rises only after they are stable, so the core performs either
+the whole access or none of it.
+
+After a core reset the core domain performs no access until it has seen the
+request level low. The fabric domain sees the core reset through its own
+synchroniser, ends the access in flight with an ERROR response and drops the
+request. An access in flight during a core reset is therefore never
+performed twice. After a fabric reset the fabric domain starts a new access
+only once the acknowledge level is low, so an access acknowledged during the
+reset is not repeated.
+
+9.4 Modes
+---------
+
+The modes are ``func`` and ``shift``. Scan is full, with chains of at most
+1,000 flip-flops, each within one clock domain. Each partition has six chains,
+and the top has four in the core domain and one in the fabric domain, all on
+top-level ports. ``scan_en`` and ``test_mode`` are held by case analysis in
+both modes. In ``shift`` both clocks run at 10 ns and every port has a 3.0 ns
+budget.
+
+10. Sizes and margins
+=====================
+
+10.1 Throughput
+---------------
+
+Four partitions of 32 lanes make 128 spin trials per cycle. A replica
+completes a step every 64 cycles when no bank conflict stalls its partition.
+With ``LANES`` = 16 the tile would make 64 trials per cycle, half the locked
+goal, so the lane count is fixed at 32.
+
+10.2 Row loop margin
+--------------------
+
+The decision is valid 6 cycles before the update stage needs its first slice,
+and the loop without contention takes 4, so 2 cycles are spare. The selection
+tree and the update stage each take one cycle. Adding a cycle to either would
+take one of the spare cycles, and adding two would stall every flip.
+
+10.3 Memories
+-------------
+
+The memories are listed below. Both macros have only a typical timing view,
+so they are timed with the 10% derate for a typical-only view, and figures
+that rest on them are estimates.
+
+================== ============================= ===== ========= ======================
+Use                Macro                         Count Words     Organisation
+================== ============================= ===== ========= ======================
+spins and fields   ``fakeregfile_64x64``, two    32    64 x 64   macro m holds lanes
+                   port, 8.36 x 28 um                            4m to 4m+3, address
+                                                                 {replica, group}
+couplings          ``fakeram_256x128``, single   8     256 x 128 bank k mod 8 holds row
+                   port, 16.72 x 84 um                           k, address
+                                                                 {k div 8, slice}
+================== ============================= ===== ========= ======================
+
+A field word holds four lanes, lane 4m+j on bits 16j+15 to 16j, with the spin
+bit on bit 16j+15 and the field below it.
