@@ -12,15 +12,13 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
 
-  // A write also returns the written word, as the kit's view does.
+  // A write returns the old word, as the kit's view does.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        rd_out       <= wd_in;
-      end else begin
-        rd_out <= mem[addr_in];
       end
+      rd_out <= mem[addr_in];
     end
   end
 
