@@ -34,7 +34,7 @@ package rxa_pkg;
   localparam int FIELD_WORD_W      = LANES_PER_MACRO * (FIELD_W + 1);
 
   // Row loop
-  localparam int SLICE_BUFFER      = 4;
+  localparam int SLICE_BUFFER      = 8;
 
   // Scan
   localparam int PART_SCAN_CHAINS  = 6;
