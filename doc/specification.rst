@@ -502,3 +502,105 @@ couplings          ``fakeram_256x128``, single   8     256 x 128 bank k mod 8 ho
 
 A field word holds four lanes, lane 4m+j on bits 16j+15 to 16j, with the spin
 bit on bit 16j+15 and the field below it.
+
+11. Floorplan
+=============
+
+11.1 Tile
+---------
+
+The tile is a strip of about 4:1 between two sibling tiles, which abut its
+north and south edges, so those edges carry no pins. Every port is on the
+west edge, facing the chip's DMA spine. From west to east the tile holds a
+column of top logic against the ports, the west partitions P0 (north) and P2
+(south), the coupling store, and the east partitions P1 (north) and P3
+(south). A channel of at most 12 um runs east-west between the north and
+south partitions. It carries the top's buses to the store and the east
+partitions, and the clock trunk from the west column to the centre.
+
+M7 runs north-south, so no top-level wire can cross a partition east-west.
+Every east-west route of the top uses the middle channel or the store's
+region. A partition routes on M1 to M6 and the top on M1 to M7. M8 and M9
+carry power only, and every fourth M7 track over the whole tile is reserved
+for the chip.
+
+One partition abstract is placed four times, in the orientations below. Its
+signal pins lie on its east edge and its clock pin at its south-east corner,
+so after the orientation every partition's signal pins face the store and
+its clock pin lies at the corner nearest the middle channel and the store.
+
+========= ======== ===========
+Partition Place    Orientation
+========= ======== ===========
+P0        west N   R0
+P2        west S   MX
+P1        east N   MY
+P3        east S   R180
+========= ======== ===========
+
+11.2 Coupling store
+-------------------
+
+The eight banks (16.72 x 84 um, pins on M4 along one 84 um edge) stand as
+four mirrored pairs. Pair j holds banks 2j and 2j+1 with their pin edges
+facing a shared channel, which holds that pair's address registers and its
+crossbar stage. The crossbar is a chain: each partition's 128-bit slice bus
+runs through the four pair channels, and a channel inserts its pair's data
+when one of its banks serves that partition. West partitions' buses run
+from pair 3 to pair 0 and east partitions' from pair 0 to pair 3, so each
+ends at the store's edge that faces its partition, where the arbiter and the
+slice registers sit.
+
+Every east-west cut through the store then carries 4 x 128 slice wires. M6
+has 1,312 tracks over the 84 um bank height (pitch 64 nm), so the slice wires
+take 39% of them. The rows above and below the banks carry the top's other
+east-west buses.
+
+11.3 Sizes
+----------
+
+The first estimate of the sizes is derived below. Cell areas are averages of
+the kit's cells (0.27 um rows) and are replaced by the first synthesis's.
+
+========================== =============================================
+Item                       Derivation
+========================== =============================================
+partition cells            about 22,000, of which about 4,000 flip-flops
+partition cell area        about 3,300 um2 with scan flip-flops
+field macros               8 x 8.36 x 28 um = 1,873 um2
+partition core             (3,300 + 1,873) / 0.52 = about 9,900 um2,
+                           about 160 x 62 um
+tile height                2 x 62 um + 12 um channel = about 136 um
+store width                4 x (2 x 16.72 um + about 10 um) = about
+                           174 um
+tile width                 west column about 60 um + 2 x 160 um +
+                           174 um = about 555 um
+tile area                  about 555 x 136 um = 75,000 um2, about 4.1:1
+========================== =============================================
+
+12. Power and clock structure
+=============================
+
+12.1 Power grid
+---------------
+
+The partition grid has M1 rails and M5 and M6 straps, with its pins on M6.
+The top grid has M7, M8 and M9 straps and joins the partitions' M6 pins. Only
+minimum-width M7 lines fit between two reserved M7 tracks, so M7 power is
+groups of three such lines placed off the reserved tracks.
+
+The static drop limit of 2% of the supply on each rail is split as 0.6% in
+the partition and 1.4% in the top, because the top's grid carries the whole
+tile's current and the drops of the two levels add. The macros alone draw
+160 mW (3 mW for each field macro and 8 mW for each bank), about 2.1 W/mm2
+over the tile.
+
+12.2 Clock tree
+---------------
+
+The core clock enters on the west edge, runs as a trunk along the middle
+channel to the centre, and branches to the four partition clock pins, the
+banks and the top's flip-flops. Trunks above the final buffer level route on
+M6 and M7 at the top and on M5 and M6 in the partitions, with lower layers
+only for pin access. The skew limit of 100 ps and the insertion delay limit
+of 600 ps hold across both levels, partition flip-flops included.
