@@ -335,9 +335,7 @@ class Tile:
 
     @staticmethod
     def is_mapped(address):
-        """True when an aligned single-word access to address gets OKAY."""
-        if address & 3:
-            return False
+        """True when a single-word access to address gets OKAY."""
         return (
             address in CONFIG_MASKS
             or address in READ_ONLY

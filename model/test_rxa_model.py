@@ -192,6 +192,32 @@ class TrialSourceTest(unittest.TestCase):
         self.assertEqual(data["energy"], 0x7FFFFF)
         self.assertEqual(data["step_count"], 1)
 
+    def test_field_wrap(self):
+        # Row 0 alone is non-zero, so only the flip of spin 0 moves a field.
+        tile = quiet_tile(self)
+        row = [0] * SPINS
+        row[1] = 7
+        tile.in_packet(pack_write_row(0, row))
+        spins = [-1] + [1] * (SPINS - 1)
+        fields = [0, 16380] + [QUIET_FIELD] * (SPINS - 2)
+        tile.in_packet(pack_write_replica(0, spins, fields, 0, 0))
+        write_ok(self, tile, REG_STEPS, 2)
+        tile.run()
+        data = read_replica(tile, 0)
+        self.assertEqual(data["spins"][:2], [1, -1])
+        self.assertEqual(data["fields"][:2], [0, 16394 - 32768])
+        self.assertEqual(data["energy"], 2 * (16394 - 32768))
+
+    def test_zero_sum_is_positive(self):
+        tile = quiet_tile(self, ladder_t={0: 5})
+        fields = [5] * 32 + [QUIET_FIELD] * (SPINS - 32)
+        tile.in_packet(pack_write_replica(0, [1] * SPINS, fields, 0, 0))
+        write_ok(self, tile, REG_STEPS, 3)
+        tile.run()
+        data = read_replica(tile, 0)
+        self.assertEqual(data["spins"], [1] * SPINS)
+        self.assertEqual(data["energy"], 0)
+
     def test_energy_wrap(self):
         tile = quiet_tile(self, ladder_t={0: 10})
         fields = [5] * 32 + [QUIET_FIELD] * (SPINS - 32)
@@ -400,6 +426,15 @@ class ExchangeTest(unittest.TestCase):
         expected[2], expected[3] = 2, 3
         self.assertEqual(tile.posmap(), expected)
         self.assertEqual(tile.read_reg(REG_SWAPS), 15)
+
+    def test_energy_wrap_in_exchange(self):
+        # Replica 0 wraps to a large negative energy in step 1, so the
+        # swap with replica 1 at energy 0 is refused.
+        tile = quiet_tile(self, ladder_t={0: 10}, ladder_b={0: 2000, 1: 1000})
+        fields = [5] * 32 + [QUIET_FIELD] * (SPINS - 32)
+        tile.in_packet(pack_write_replica(0, [1] * SPINS, fields, 0x7FFFFB, 0))
+        self.run_case(tile, 3, 1)
+        self.assertEqual(tile.posmap()[:4], [0, 1, 3, 2])
 
     def test_threshold(self):
         for j in range(16):
