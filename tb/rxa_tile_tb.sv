@@ -290,6 +290,8 @@ module rxa_tile_tb;
   bit     in_ready_before = 1'b0;
   longint in_ready_fall_cycle = 0;
   longint in_ready_high_total = 0;
+  longint read_command_cycle = 0;
+  longint out_valid_cycle = 0;
 
   always @(posedge core_clk) begin
     if (in_valid && in_ready) begin
@@ -298,10 +300,15 @@ module rxa_tile_tb;
       in_taken_total++;
       if (expect_header && in_last && (in_data[127:120] == 8'h03 || in_data[127:120] == 8'h04)) begin
         read_open <= 1'b1;
+        read_command_cycle = core_cycle + 1;
+        out_valid_cycle = 0;
       end
       expect_header = in_last;
     end
 
+    if (out_valid && out_valid_cycle == 0) begin
+      out_valid_cycle = core_cycle + 1;
+    end
     if (out_valid && out_ready) begin
       capture.push_back({out_last, out_data});
       if (sink_take_left > 0) begin
@@ -488,9 +495,11 @@ module rxa_tile_tb;
     end
     ahb_access(arg[11:0], write, data[31:0], flags[2:0], trans, -1, read_data, error, waits);
 
-    if (error != flags[FLAG_ERROR]) begin
-      fail($sformatf("%s 0x%03h response %s, expected %s", kind, arg[11:0],
-                     error ? "ERROR" : "OKAY", flags[FLAG_ERROR] ? "ERROR" : "OKAY"));
+    if (error && !flags[FLAG_ERROR]) begin
+      fail($sformatf("%s 0x%03h got an ERROR response, expected OKAY", kind, arg[11:0]));
+    end
+    if (!error && flags[FLAG_ERROR]) begin
+      fail($sformatf("%s 0x%03h got an OKAY response, expected ERROR", kind, arg[11:0]));
     end
     if (flags[FLAG_ZEROWAIT] && waits != 0) begin
       fail($sformatf("%s 0x%03h took %0d wait states, expected none", kind, arg[11:0], waits));
@@ -637,6 +646,7 @@ module rxa_tile_tb;
   // cycles before START is expected to land.
   task automatic race_start(input logic [31:0] lead, input logic [127:0] data);
     beat_t       beat;
+    longint      address_cycle;
     logic [31:0] read_data;
     logic        error;
     int          waits;
@@ -653,6 +663,7 @@ module rxa_tile_tb;
     fab_hsize  = 3'd2;
     control_writes++;
     @(posedge fab_clk);
+    address_cycle = core_cycle;
     beat.data = data;
     beat.last = 1'b1;
     beat.not_before = core_cycle + race_latency - longint'(lead);
@@ -668,7 +679,17 @@ module rxa_tile_tb;
     if (fab_hresp) begin
       fail("START write in the race got an ERROR response");
     end
-    @(negedge fab_clk);
+
+    // Report where the command and the first beat fell against START
+    repeat (40) @(negedge core_clk);
+    if (source_queue.size() == 0 && read_command_cycle >= beat.not_before) begin
+      $display("BENCH NOTE race lead %0d: command taken at +%0d, START due at +%0d, out_valid at +%0d",
+               lead, read_command_cycle - address_cycle, race_latency - 1,
+               out_valid_cycle == 0 ? -1 : out_valid_cycle - address_cycle);
+    end else begin
+      $display("BENCH NOTE race lead %0d: command held back by START", lead);
+    end
+    align_fab_negedge();
   endtask
 
   // ==========================================================================

@@ -203,9 +203,10 @@ class Bench:
         self.beats(beats)
         self.tile.in_packet(beats)
 
-    def expect(self, beats):
+    def expect(self, beats, whole=True):
         for index, beat in enumerate(beats):
-            self.emit(OP_EXPECT, 1 if index == len(beats) - 1 else 0, 0, 0, beat)
+            is_last = whole and index == len(beats) - 1
+            self.emit(OP_EXPECT, 1 if is_last else 0, 0, 0, beat)
 
     def expect_outputs(self):
         for packet in self.tile.out_packets():
@@ -271,8 +272,14 @@ class Bench:
     # Runs
     # -------------------------------------------------------------------------
 
-    def start(self, effect=True):
-        """START write; effect=False when the run is pending or ignored."""
+    def start(self, effect=True, drain=True):
+        """START write; effect=False when the run is pending or ignored.
+
+        The load queue is drained first, since a START that lands between
+        two queued packets would run before the later one.
+        """
+        if drain:
+            self.drain()
         self.emit(OP_WRITE, self.ahb_flags(), model.REG_CONTROL, 0, model.CONTROL_START)
         if effect:
             self.running = True
@@ -567,7 +574,7 @@ def test_reset_core():
     tile.in_packet(model.pack_read_replica(7))
     bench.beats(model.pack_read_replica(7))
     bench.sink_take(12)
-    bench.expect(tile.out_packets()[0][:12])
+    bench.expect(tile.out_packets()[0][:12], whole=False)
     bench.emit(OP_CORE_RESET)
     bench.idle_fab(10)
     tile.reset_core()
@@ -701,7 +708,7 @@ def test_start():
     bench.beats(third[:12], last=False)
     bench.drain()
     bench.clear_irq()
-    bench.start(effect=False)
+    bench.start(effect=False, drain=False)
     bench.status(model.STATUS_START_PENDING | model.STATUS_IN_PACKET)
     bench.beats(third[12:])
     bench.beats(fourth)
@@ -772,7 +779,7 @@ def test_start():
     bench.beats(sixth[:5], last=False)
     bench.drain()
     bench.clear_irq()
-    bench.start(effect=False)
+    bench.start(effect=False, drain=False)
     bench.write(model.REG_CONTROL, model.CONTROL_STOP)
     bench.beats(sixth[5:])
     tile.in_packet(sixth)
@@ -954,6 +961,7 @@ def test_errors():
     bench.status()
     bench.write(model.REG_STEPS, 2)
     bench.label("start and stop")
+    bench.drain()
     bench.emit(OP_WRITE, bench.ahb_flags(), model.REG_CONTROL, 0,
                model.CONTROL_START | model.CONTROL_STOP)
     bench.running = True
