@@ -1,0 +1,90 @@
+# ============================================================================
+# rxa_tile_shift.sdc : tile constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# core_clk
+# ----------------------------------------------------------------------------
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold  8  [get_clocks core_clk]
+
+# ----------------------------------------------------------------------------
+# fab_clk
+# ----------------------------------------------------------------------------
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 75 [get_clocks fab_clk]
+set_clock_uncertainty -hold  8  [get_clocks fab_clk]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+# The tester runs both clocks from unrelated sources. The chains stay within
+# one domain, so the functional crossings only need the bound of one shift
+# period.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+# Synchroniser inputs have no hold requirement against the other clock.
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+
+# Same bound in the other direction.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+# Synchroniser inputs have no hold requirement against the other clock.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
+
+# ----------------------------------------------------------------------------
+# Derates
+# ----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The coupling bank and the field macro have a typical view only, so their
+# arcs get the wider derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Shift mode: every flop shifts and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Port environment
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+# The resets are held inactive by the tester, so they are timed as data.
+set core_outside [at_mean_arrival core_clk]
+
+# Chains 0 to 27 shift on core_clk and chain 28 on fab_clk.
+set core_inputs [get_ports {core_rst_n in_valid in_data* in_last out_ready}]
+set core_outputs [get_ports {in_ready out_valid out_data* out_last}]
+lappend core_inputs  {*}[get_ports -regexp {scan_in\[([0-9]|1[0-9]|2[0-7])\]}]
+lappend core_outputs {*}[get_ports -regexp {scan_out\[([0-9]|1[0-9]|2[0-7])\]}]
+
+set_input_delay  {*}$core_outside -max 3000 $core_inputs
+set_input_delay  {*}$core_outside -min 0    $core_inputs
+set_output_delay {*}$core_outside -max 3000 $core_outputs
+set_output_delay {*}$core_outside -min 0    $core_outputs
+
+# ----------------------------------------------------------------------------
+# Fabric clock ports
+# ----------------------------------------------------------------------------
+set fabric_outside [at_mean_arrival fab_clk]
+
+set fabric_inputs [get_ports {fab_rst_n fab_hsel fab_haddr* fab_htrans* fab_hwrite fab_hsize* fab_hburst* fab_hprot* fab_hwdata* fab_hready scan_in[28]}]
+set fabric_outputs [get_ports {fab_hreadyout fab_hrdata* fab_hresp fab_irq scan_out[28]}]
+
+set_input_delay  {*}$fabric_outside -max 3000 $fabric_inputs
+set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
+set_output_delay {*}$fabric_outside -max 3000 $fabric_outputs
+set_output_delay {*}$fabric_outside -min 0    $fabric_outputs
