@@ -1,0 +1,91 @@
+# ============================================================================
+# Makefile : MAREEBA-RXA implementation flow and checks
+# ============================================================================
+
+FLOW_HOME   ?= /opt/orfs/flow
+NUM_CORES   ?= 8
+BUILD       := $(CURDIR)/build
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+
+# The platform overwrites DONT_USE_CELLS, so it is given on make's command line.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+         NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)" PROJECT_DIR=$(CURDIR)
+
+PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk \
+                   WORK_HOME=$(BUILD)/flow/rxa_partition $(PARTITION_FLAGS)
+TILE_ORFS      = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_tile/config.mk \
+                   WORK_HOME=$(BUILD)/flow/rxa_tile $(TILE_FLAGS)
+
+PARTITION_RESULTS = $(BUILD)/flow/rxa_partition/results/asap7/rxa_partition/base
+TILE_RESULTS      = $(BUILD)/flow/rxa_tile/results/asap7/rxa_tile/base
+
+.PHONY: all partition-synth partition-floorplan partition-place partition-gp \
+        partition-check tile-synth ci ci-signoff ci-flow early early-partition early-tile \
+        validate clean-partition clean-tile
+
+all: ci-flow
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+partition-synth:
+	$(PARTITION_ORFS) synth
+	$(PYTHON) scripts/count_cells.py $(PARTITION_RESULTS)/1_2_yosys.v --limit 44000 \
+	  | tee $(BUILD)/flow/rxa_partition/cells.txt
+
+partition-floorplan: partition-synth
+	$(PARTITION_ORFS) floorplan
+
+partition-gp: partition-floorplan
+	$(PARTITION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+partition-place: partition-floorplan
+	$(PARTITION_ORFS) place
+
+partition-check:
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb \
+	  CHECK_SDC=$(CURDIR)/flow/sdc/rxa_partition_func.sdc \
+	  CHECK_JSON=$(BUILD)/flow/rxa_partition/placed.json \
+	  CHECK_TIMING=$(BUILD)/flow/rxa_partition/placed_timing.txt
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/rxa_partition/placed.json
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+tile-synth:
+	$(TILE_ORFS) synth
+	$(PYTHON) scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v --limit 28000 \
+	  | tee $(BUILD)/flow/rxa_tile/cells.txt
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci: ci-signoff ci-flow early-tile
+
+ci-signoff:
+	$(SIGNOFF) run signoff/rxa_partition.toml --only lock,design --out $(BUILD)/signoff/ci_partition
+	$(SIGNOFF) run signoff/rxa_tile.toml --only lock,design,bench --out $(BUILD)/signoff/ci_tile
+
+ci-flow: partition-gp partition-check early-partition
+
+early: early-partition early-tile
+
+early-partition:
+	$(SIGNOFF) run signoff/rxa_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
+
+early-tile: tile-synth
+	$(SIGNOFF) run signoff/rxa_tile.toml --early $(TILE_RESULTS)/1_2_yosys.v
+
+validate:
+	$(SIGNOFF) validate signoff/rxa_partition.toml
+	$(SIGNOFF) validate signoff/rxa_tile.toml
+
+clean-partition:
+	rm -rf $(BUILD)/flow/rxa_partition
+
+clean-tile:
+	rm -rf $(BUILD)/flow/rxa_tile

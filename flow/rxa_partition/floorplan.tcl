@@ -1,0 +1,68 @@
+# ============================================================================
+# floorplan.tcl : partition macros, keep-outs and scan swap
+# ============================================================================
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core   [$block getCoreArea]
+set core_llx [expr {double([$core xMin]) / $micron}]
+set core_lly [expr {double([$core yMin]) / $micron}]
+set core_urx [expr {double([$core xMax]) / $micron}]
+set core_ury [expr {double([$core yMax]) / $micron}]
+
+# ----------------------------------------------------------------------------
+# Field macros
+# ----------------------------------------------------------------------------
+# Macro m holds lanes 4m to 4m+3. Macros 2c and 2c+1 stand in column c, one
+# on the core's south edge and one on its north edge, with their pins facing
+# east into the strip that holds lanes 8c to 8c+7. The four columns start at
+# even steps across the core, so the lane strips are alike and the shared
+# logic fills the strip east of the last column, against the signal pins.
+set field_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    regexp {(\d+)[^\d]*$} [$inst getName] -> index
+    lappend field_macros [list $index $inst]
+  }
+}
+set field_macros [lsort -integer -index 0 $field_macros]
+if {[llength $field_macros] != 8} {
+  utl::error FLW 901 "expected 8 field macros, found [llength $field_macros]"
+}
+
+set column_step [expr {($core_urx - $core_llx) / 4.0}]
+set macro_index 0
+foreach entry $field_macros {
+  set inst    [lindex $entry 1]
+  set master  [$inst getMaster]
+  set width   [expr {double([$master getWidth]) / $micron}]
+  set height  [expr {double([$master getHeight]) / $micron}]
+  set column  [expr {$macro_index / 2}]
+  set x       [expr {$core_llx + $column * $column_step}]
+  if {$macro_index % 2 == 0} {
+    set y $core_lly
+  } else {
+    set y [expr {$core_ury - $height}]
+  }
+  # Snap to the site grid so that rows cut cleanly around the macro.
+  set x [expr {round($x / 0.054) * 0.054}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  incr macro_index
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# The gap between the two macros of a column is too short for useful rows
+# and would trap cells away from their lanes.
+foreach {south north} [lmap entry $field_macros {lindex $entry 1}] {
+  set box_south [$south getBBox]
+  set box_north [$north getBBox]
+  odb::dbBlockage_create $block [$box_south xMin] [$box_south yMax] \
+    [$box_north xMax] [$box_north yMin]
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source $::env(FLOW_LIB)/scan_replace.tcl

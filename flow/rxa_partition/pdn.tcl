@@ -1,0 +1,37 @@
+# ============================================================================
+# pdn.tcl : partition power grid, rails to M6 pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+# Rails on M1 with their M2 twins follow the rows. M5 and M6 straps at a
+# 5.4 um pitch carry the current to the M6 pins, which the tile joins from
+# M7. At about 60 mW for the partition the rails between straps drop well
+# under a millivolt, inside the partition's 0.6% (3.8 mV) of the supply.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# ----------------------------------------------------------------------------
+# Field macros
+# ----------------------------------------------------------------------------
+# The macros bring VDD and VSS on M4 bars across their width, which the M5
+# straps above them pick up.
+define_pdn_grid -name field_macros -voltage_domains CORE -macro \
+  -cells fakeregfile_64x64 -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid field_macros -layers {M4 M5}
