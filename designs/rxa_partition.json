@@ -1,0 +1,82 @@
+{
+  "top": "rxa_partition",
+  "files": [
+    "rtl/rxa_pkg.sv",
+    "rtl/rxa_clock_gate.sv",
+    "rtl/rxa_field_ram.sv",
+    "rtl/rxa_xorshift32.sv",
+    "rtl/rxa_part_lane.sv",
+    "rtl/rxa_part_replicas.sv",
+    "rtl/rxa_part_select.sv",
+    "rtl/rxa_part_sequencer.sv",
+    "rtl/rxa_part_slice_buffer.sv",
+    "rtl/rxa_part_temperatures.sv",
+    "rtl/rxa_part_tournament.sv",
+    "rtl/rxa_part_trial_source.sv",
+    "rtl/rxa_part_update.sv",
+    "rtl/rxa_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rxa_tile_tb",
+    "files": [
+      "rtl/rxa_sync.sv",
+      "rtl/rxa_reset_sync.sv",
+      "rtl/rxa_coupling_bank.sv",
+      "rtl/rxa_request_queue.sv",
+      "rtl/rxa_arbiter.sv",
+      "rtl/rxa_tile.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/rxa_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.g_partition[0].u_partition",
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=onestep",
+      "+test=exchange",
+      "+test=start",
+      "+test=stop",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_fab"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxa_model.py",
+  "macros": [
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxa_partition/config.mk",
+    "sdc": [
+      "flow/sdc/rxa_partition_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trials_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,95 @@
+{
+  "top": "rxa_tile",
+  "files": [
+    "rtl/rxa_pkg.sv",
+    "rtl/rxa_clock_gate.sv",
+    "rtl/rxa_field_ram.sv",
+    "rtl/rxa_xorshift32.sv",
+    "rtl/rxa_part_lane.sv",
+    "rtl/rxa_part_replicas.sv",
+    "rtl/rxa_part_select.sv",
+    "rtl/rxa_part_sequencer.sv",
+    "rtl/rxa_part_slice_buffer.sv",
+    "rtl/rxa_part_temperatures.sv",
+    "rtl/rxa_part_tournament.sv",
+    "rtl/rxa_part_trial_source.sv",
+    "rtl/rxa_part_update.sv",
+    "rtl/rxa_partition.sv",
+    "rtl/rxa_sync.sv",
+    "rtl/rxa_reset_sync.sv",
+    "rtl/rxa_coupling_bank.sv",
+    "rtl/rxa_request_queue.sv",
+    "rtl/rxa_arbiter.sv",
+    "rtl/rxa_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rxa_tile_tb",
+    "files": [
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/rxa_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=onestep",
+      "+test=exchange",
+      "+test=start",
+      "+test=stop",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_fab"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxa_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64",
+    "rxa_partition"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rxa_tile/config.mk",
+    "sdc": [
+      "flow/sdc/rxa_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_trials_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,72 @@
+# ============================================================================
+# rxa_tile.toml : sign-off configuration of the tile
+# ============================================================================
+include = "signoff/rxa_tile.limits.toml"
+design  = "designs/rxa_tile.json"
+
+[files]
+synth = "build/flow/rxa_tile/results/asap7/rxa_tile/base/1_2_yosys.v"
+odb   = "build/flow/rxa_tile/results/asap7/rxa_tile/base/6_final.odb"
+gds   = "build/flow/rxa_tile/results/asap7/rxa_tile/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/rxa_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/rxa_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# The kit's coupling bank model ORs its writes and its field macro model has
+# the wrong ports, so the project's own models stand in for both.
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "rxa_partition"
+lef  = "build/flow/rxa_partition/views/rxa_partition.lef"
+gds  = "build/flow/rxa_partition/results/asap7/rxa_partition/base/6_final.gds"
+lib  = { slow = "build/flow/rxa_partition/views/rxa_partition_slow.lib", typical = "build/flow/rxa_partition/views/rxa_partition_typical.lib", fast = "build/flow/rxa_partition/views/rxa_partition_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["func"]
+reason = "each asynchronous reset is synchronised in its own domain by two flops"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "fab_rst_n"]
+modes  = ["shift"]
+reason = "the tester holds both resets inactive while the chains shift"
+
+# ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["fab_hburst", "fab_hprot"]
+reason = "the slave accepts single transfers only and ignores burst and protection"
