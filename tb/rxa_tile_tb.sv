@@ -39,6 +39,9 @@ module rxa_tile_tb;
   localparam logic [7:0] OP_FIGURE       = 8'h60;
   localparam logic [7:0] OP_STAMP_CHECK  = 8'h61;
   localparam logic [7:0] OP_IRQ          = 8'h62;
+  localparam logic [7:0] OP_RANGE        = 8'h63;
+  localparam logic [7:0] OP_MARK         = 8'h64;
+  localparam logic [7:0] OP_WRITE_RESET  = 8'h14;
   localparam logic [7:0] OP_RACE_CAL     = 8'h70;
   localparam logic [7:0] OP_RACE_START   = 8'h71;
 
@@ -191,9 +194,9 @@ module rxa_tile_tb;
   int    line_number = 0;
   string label = "";
 
-  function automatic string bits_to_text(input logic [127:0] bits);
+  function automatic string bits_to_text(input logic [191:0] bits);
     string text = "";
-    for (int i = 15; i >= 0; i--) begin
+    for (int i = 23; i >= 0; i--) begin
       if (bits[8*i +: 8] != 8'h00) begin
         text = {text, $sformatf("%c", bits[8*i +: 8])};
       end
@@ -342,9 +345,9 @@ module rxa_tile_tb;
   always @(posedge core_clk) core_reset_cycles <= core_rst_n ? 0 : core_reset_cycles + 1;
   always @(posedge fab_clk) fab_reset_cycles <= fab_rst_n ? 0 : fab_reset_cycles + 1;
 
-  // Both synchronisers take two edges, so a margin of four cycles is allowed
-  // before the ports must show the reset.
-  assert property (@(posedge core_clk) core_reset_cycles >= 4 |-> !in_ready && !out_valid)
+  // Both synchronisers take two edges and the ports may sit a register or two
+  // behind them, so six cycles are allowed before the ports show the reset.
+  assert property (@(posedge core_clk) core_reset_cycles >= 6 |-> !in_ready && !out_valid)
     else $error("BENCH FAIL in_ready or out_valid high while the core is in reset");
 
   assert property (@(posedge core_clk) disable iff (!core_rst_n)
@@ -357,7 +360,7 @@ module rxa_tile_tb;
   assert property (@(posedge core_clk) disable iff (!core_rst_n) out_valid |-> read_open)
     else $error("BENCH FAIL out_valid with no read open");
 
-  assert property (@(posedge fab_clk) fab_reset_cycles >= 4 |-> fab_hreadyout && !fab_hresp)
+  assert property (@(posedge fab_clk) fab_reset_cycles >= 6 |-> fab_hreadyout && !fab_hresp)
     else $error("BENCH FAIL fab_hreadyout low or fab_hresp high during fabric reset");
 
   assert property (@(posedge fab_clk) disable iff (!fab_rst_n)
@@ -381,6 +384,7 @@ module rxa_tile_tb;
                             input  logic [2:0]  size,
                             input  logic [1:0]  trans,
                             input  int          abort_after,
+                            input  int          core_reset_after,
                             output logic [31:0] read_data,
                             output logic        error,
                             output int          waits);
@@ -421,6 +425,10 @@ module rxa_tile_tb;
         fail("HRESP fell before the ERROR response completed");
       end
       waits++;
+      if (core_reset_after >= 0 && waits == core_reset_after) begin
+        @(negedge fab_clk);
+        core_reset_assert();
+      end
       if (abort_after >= 0 && waits >= abort_after) begin
         @(negedge fab_clk);
         fab_rst_n = 1'b0;
@@ -439,6 +447,16 @@ module rxa_tile_tb;
       fail($sformatf("ERROR response at 0x%03h without its first cycle", address));
     end
     @(negedge fab_clk);
+  endtask
+
+  // The stream partners share the core reset, so they drop their beats too
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    source_queue.delete();
+    in_valid = 1'b0;
+    source_taken = 1'b0;
+    sink_take_mode = 1'b0;
+    sink_take_left = 0;
   endtask
 
   // ==========================================================================
@@ -493,7 +511,7 @@ module rxa_tile_tb;
     if (write && arg[11:0] == REG_CONTROL) begin
       control_writes++;
     end
-    ahb_access(arg[11:0], write, data[31:0], flags[2:0], trans, -1, read_data, error, waits);
+    ahb_access(arg[11:0], write, data[31:0], flags[2:0], trans, -1, -1, read_data, error, waits);
 
     if (error && !flags[FLAG_ERROR]) begin
       fail($sformatf("%s 0x%03h got an ERROR response, expected OKAY", kind, arg[11:0]));
@@ -527,7 +545,7 @@ module rxa_tile_tb;
     start_cycle = core_cycle;
     forever begin
       high_at_issue = in_ready_high_total;
-      ahb_access(arg[11:0], 1'b0, 32'h0, 3'd2, 2'b10, -1, read_data, error, waits);
+      ahb_access(arg[11:0], 1'b0, 32'h0, 3'd2, 2'b10, -1, -1, read_data, error, waits);
       if (error) begin
         fail($sformatf("poll of 0x%03h got an ERROR response", arg[11:0]));
         return;
@@ -547,7 +565,7 @@ module rxa_tile_tb;
   task automatic read_quiet(input logic [11:0] address, output logic [31:0] value);
     logic error;
     int   waits;
-    ahb_access(address, 1'b0, 32'h0, 3'd2, 2'b10, -1, value, error, waits);
+    ahb_access(address, 1'b0, 32'h0, 3'd2, 2'b10, -1, -1, value, error, waits);
     if (error) begin
       fail($sformatf("read 0x%03h got an ERROR response", address));
     end
@@ -629,7 +647,7 @@ module rxa_tile_tb;
 
     fall_before = in_ready_fall_cycle;
     control_writes++;
-    ahb_access(REG_CONTROL, 1'b1, data[31:0], 3'd2, 2'b10, -1, read_data, error, waits);
+    ahb_access(REG_CONTROL, 1'b1, data[31:0], 3'd2, 2'b10, -1, -1, read_data, error, waits);
     if (error) begin
       fail("START write for calibration got an ERROR response");
     end
@@ -745,11 +763,11 @@ module rxa_tile_tb;
         end
 
         OP_LABEL: begin
-          label = bits_to_text(data);
+          label = bits_to_text({arg, mask, data});
         end
 
         OP_NOTE: begin
-          $display("BENCH NOTE %s", bits_to_text(data));
+          $display("BENCH NOTE %s", bits_to_text({arg, mask, data}));
         end
 
         OP_WRITE, OP_READ: begin
@@ -761,7 +779,7 @@ module rxa_tile_tb;
         end
 
         OP_WRITE_ABORT: begin
-          ahb_access(arg[11:0], 1'b1, data[31:0], 3'd2, 2'b10, int'(mask), read_data, error, waits);
+          ahb_access(arg[11:0], 1'b1, data[31:0], 3'd2, 2'b10, int'(mask), -1, read_data, error, waits);
           if (fab_rst_n) begin
             fail($sformatf("write 0x%03h completed before the fabric reset", arg[11:0]));
           end
@@ -769,12 +787,29 @@ module rxa_tile_tb;
 
         OP_CORE_RESET: begin
           align_fab_negedge();
-          core_rst_n = 1'b0;
-          source_queue.delete();
-          in_valid = 1'b0;
-          source_taken = 1'b0;
-          sink_take_mode = 1'b0;
-          sink_take_left = 0;
+          core_reset_assert();
+        end
+
+        OP_WRITE_RESET: begin
+          ahb_access(arg[11:0], 1'b1, data[31:0], 3'd2, 2'b10, -1, int'(mask), read_data, error, waits);
+          if (core_rst_n) begin
+            fail($sformatf("write 0x%03h completed before the core reset", arg[11:0]));
+          end else if (!error) begin
+            fail($sformatf("write 0x%03h during a core reset got an OKAY response, expected ERROR",
+                           arg[11:0]));
+          end
+        end
+
+        OP_MARK: begin
+          $display("FIGURE %s %0.1f", bits_to_text({arg, mask, data}), $realtime);
+        end
+
+        OP_RANGE: begin
+          read_quiet(arg[11:0], read_data);
+          if (read_data < data[31:0] || read_data > data[63:32]) begin
+            fail($sformatf("read 0x%03h gave %0d, expected %0d to %0d", arg[11:0], read_data,
+                           data[31:0], data[63:32]));
+          end
         end
 
         OP_CORE_RELEASE: begin

@@ -45,6 +45,9 @@ OP_SEL_REQUIRE  = 0x52
 OP_FIGURE       = 0x60
 OP_STAMP_CHECK  = 0x61
 OP_IRQ          = 0x62
+OP_RANGE        = 0x63
+OP_WRITE_RESET  = 0x14
+OP_MARK         = 0x64
 OP_RACE_CAL     = 0x70
 OP_RACE_START   = 0x71
 
@@ -61,9 +64,12 @@ HOT         = (1 << model.TEMP_W) - 1
 FULL        = 0xFFFFFFFF
 
 
-def text_bits(text):
-    raw = text.encode("ascii")[:16]
-    return int.from_bytes(raw.rjust(16, b"\0"), "big")
+def text_words(text):
+    """Up to 24 characters spread over the arg, mask and data fields."""
+    raw = text.encode("ascii")
+    assert len(raw) <= 24, text
+    value = int.from_bytes(raw.rjust(24, b"\0"), "big")
+    return value >> 160, (value >> 128) & FULL, value & ((1 << 128) - 1)
 
 
 # =============================================================================
@@ -88,10 +94,16 @@ class Bench:
         self.lines.append("%02x%02x%08x%08x%032x" % (op, flags, arg & FULL, mask & FULL, data))
 
     def label(self, text):
-        self.emit(OP_LABEL, data=text_bits(text))
+        arg, mask, data = text_words(text)
+        self.emit(OP_LABEL, 0, arg, mask, data)
 
     def note(self, text):
-        self.emit(OP_NOTE, data=text_bits(text))
+        arg, mask, data = text_words(text)
+        self.emit(OP_NOTE, 0, arg, mask, data)
+
+    def mark(self, figure):
+        arg, mask, data = text_words(figure)
+        self.emit(OP_MARK, 0, arg, mask, data)
 
     def idle(self, cycles):
         self.emit(OP_IDLE, arg=cycles)
@@ -170,6 +182,21 @@ class Bench:
 
     def irq(self, level):
         self.emit(OP_IRQ, arg=level)
+
+    def range(self, addr, low, high):
+        self.emit(OP_RANGE, 0, addr, 0, (high << 32) | low)
+
+    def frame_counters(self, steps, stamp_a, stamp_b):
+        """Cycle counters of a run that never stalls.
+
+        The spec fixes 64 cycles a step, but not the few cycles of pipeline
+        fill and drain, so those are given a margin of 16.
+        """
+        frame = model.FRAME_SLOTS
+        self.read(model.REG_STALL_CYCLES, 0)
+        self.emit(OP_STAMP_CHECK, data=frame * (stamp_b - stamp_a))
+        self.range(model.REG_STAMP_A, frame * stamp_a, frame * stamp_a + 16)
+        self.range(model.REG_RUN_CYCLES, frame * (steps + 1), frame * (steps + 1) + 16)
 
     def status(self, extra=0):
         """Exact STATUS read, model bits plus the ones the model does not keep."""
@@ -419,18 +446,19 @@ def test_workload():
     bench.label("workload start")
     bench.clear_irq()
     bench.start()
+    bench.mark("busy_start_ns")
     bench.tile.run()
     bench.idle(300)
     bench.read(model.REG_STATUS, model.STATUS_RUNNING)
     bench.idle(300)
     bench.read(model.REG_STATUS, model.STATUS_RUNNING)
     bench.wait_run()
+    bench.mark("busy_end_ns")
     bench.irq(1)
     bench.finish_run("workload")
 
     bench.label("workload counters")
-    bench.read(model.REG_STALL_CYCLES, 0)
-    bench.emit(OP_STAMP_CHECK, data=64 * 32)
+    bench.frame_counters(40, 4, 36)
     bench.emit(OP_FIGURE, arg=0, data=(36 << 32) | 4)
     bench.read_all("workload")
     return bench
@@ -452,6 +480,8 @@ def test_random():
     bench.run("random")
     bench.emit(OP_FIGURE, arg=1)
     bench.read_all("random")
+    for bank in range(8):
+        bench.read_row(8 * rng.randrange(32) + bank)
     return bench
 
 
@@ -529,8 +559,7 @@ def test_onestep():
     bench.program(40, 4, rng.randrange(1 << 32), seeds_of(rng, equal=True),
                   [0] * model.POSITIONS, ladder_b, identity(), stamp_a=4, stamp_b=36)
     bench.run("cold")
-    bench.read(model.REG_STALL_CYCLES, 0)
-    bench.emit(OP_STAMP_CHECK, data=64 * 32)
+    bench.frame_counters(40, 4, 36)
     bench.read_all("cold")
     return bench
 
@@ -615,6 +644,16 @@ def test_reset_core():
         bench.read(addr, 0)
     bench.read(model.REG_IRQ_STATUS, 0)
     bench.check_map("reset")
+
+    # During a register access: ERROR, and the core starts from its reset
+    bench.label("reset in write")
+    bench.emit(OP_WRITE_RESET, 0, model.REG_STEPS, 1, 4321)
+    tile.reset_core()
+    bench.idle_fab(10)
+    bench.emit(OP_CORE_RELEASE)
+    bench.label("first after write reset")
+    bench.read(model.REG_STEPS)
+    bench.read(model.REG_SEED)
 
     # Full load, run and readout
     problem_two = random_problem(rng)
@@ -967,8 +1006,8 @@ def test_errors():
     bench.running = True
     tile.run()
     bench.wait_run()
-    bench.finish_run("start and stop")
-    bench.read_all("start and stop")
+    bench.finish_run("start+stop")
+    bench.read_all("start+stop")
     bench.write(model.REG_IRQ_ENABLE, 0)
     bench.irq(0)
     return bench
