@@ -65,48 +65,52 @@ module rxa_exchange
 
   logic [TEMP_W-1:0] ladder_t [REPLICAS];
   logic [BETA_W-1:0] ladder_b [REPLICAS];
-  logic              ladder_t_write;
-  logic              ladder_b_write;
-  logic              ladder_t_clk;
-  logic              ladder_b_clk;
 
-  assign ladder_t_write = host_write && (host_table == TABLE_T);
-  assign ladder_b_write = host_write && (host_table == TABLE_B);
+  for (genvar p = 0; p < REPLICAS; p++) begin : g_ladder
+    logic              t_write;
+    logic              b_write;
+    logic              t_clk;
+    logic              b_clk;
+    logic [TEMP_W-1:0] t_entry;
+    logic [BETA_W-1:0] b_entry;
 
-  rxa_clock_gate u_ladder_t_gate (
-    .clk       (clk),
-    .enable    (ladder_t_write),
-    .reset     (rst),
-    .test_mode (test_mode),
-    .gated_clk (ladder_t_clk)
-  );
+    assign t_write = host_write && (host_table == TABLE_T) && (host_index == 5'(p));
+    assign b_write = host_write && (host_table == TABLE_B) && (host_index == 5'(p));
 
-  rxa_clock_gate u_ladder_b_gate (
-    .clk       (clk),
-    .enable    (ladder_b_write),
-    .reset     (rst),
-    .test_mode (test_mode),
-    .gated_clk (ladder_b_clk)
-  );
+    rxa_clock_gate u_t_gate (
+      .clk       (clk),
+      .enable    (t_write),
+      .reset     (rst),
+      .test_mode (test_mode),
+      .gated_clk (t_clk)
+    );
 
-  always_ff @(posedge ladder_t_clk) begin
-    for (int p = 0; p < REPLICAS; p++) begin
+    rxa_clock_gate u_b_gate (
+      .clk       (clk),
+      .enable    (b_write),
+      .reset     (rst),
+      .test_mode (test_mode),
+      .gated_clk (b_clk)
+    );
+
+    always_ff @(posedge t_clk) begin
       if (rst) begin
-        ladder_t[p] <= '0;
-      end else if (ladder_t_write && (host_index == 5'(p))) begin
-        ladder_t[p] <= host_data[TEMP_W-1:0];
+        t_entry <= '0;
+      end else begin
+        t_entry <= host_data[TEMP_W-1:0];
       end
     end
-  end
 
-  always_ff @(posedge ladder_b_clk) begin
-    for (int p = 0; p < REPLICAS; p++) begin
+    always_ff @(posedge b_clk) begin
       if (rst) begin
-        ladder_b[p] <= '0;
-      end else if (ladder_b_write && (host_index == 5'(p))) begin
-        ladder_b[p] <= host_data;
+        b_entry <= '0;
+      end else begin
+        b_entry <= host_data;
       end
     end
+
+    assign ladder_t[p] = t_entry;
+    assign ladder_b[p] = b_entry;
   end
 
   assign host_ladder_t = ladder_t[host_index];
@@ -238,32 +242,30 @@ module rxa_exchange
     entry_value   <= energy_value;
   end
 
+  // One clock gate per entry, since an entry is written once per event
   for (genvar q = 0; q < PARTITIONS; q++) begin : g_snapshot_part
     for (genvar k = 0; k < 2; k++) begin : g_parity
-      logic enable;
-      logic gated_clk;
+      for (genvar r = 0; r < PART_REPLICAS; r++) begin : g_entry
+        logic                enable;
+        logic                gated_clk;
+        logic [ENERGY_W-1:0] entry;
 
-      assign enable = entry_valid[q] && (entry_parity[q] == 1'(k));
+        assign enable = entry_valid[q] && (entry_parity[q] == 1'(k)) && (entry_replica[q] == 3'(r));
 
-      rxa_clock_gate u_gate (
-        .clk       (clk),
-        .enable    (enable),
-        .reset     (rst),
-        .test_mode (test_mode),
-        .gated_clk (gated_clk)
-      );
+        rxa_clock_gate u_gate (
+          .clk       (clk),
+          .enable    (enable),
+          .reset     (rst),
+          .test_mode (test_mode),
+          .gated_clk (gated_clk)
+        );
 
-      logic [PART_REPLICAS-1:0][ENERGY_W-1:0] entries;
-
-      always_ff @(posedge gated_clk) begin
-        for (int r = 0; r < PART_REPLICAS; r++) begin
-          if (enable && (entry_replica[q] == 3'(r))) begin
-            entries[r] <= entry_value[q];
-          end
+        always_ff @(posedge gated_clk) begin
+          entry <= entry_value[q];
         end
-      end
 
-      assign snapshot[k][PART_REPLICAS * q +: PART_REPLICAS] = entries;
+        assign snapshot[k][PART_REPLICAS * q + r] = entry;
+      end
     end
   end
 
