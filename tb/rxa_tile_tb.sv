@@ -41,6 +41,7 @@ module rxa_tile_tb;
   localparam logic [7:0] OP_IRQ          = 8'h62;
   localparam logic [7:0] OP_RANGE        = 8'h63;
   localparam logic [7:0] OP_MARK         = 8'h64;
+  localparam logic [7:0] OP_STALL_CHECK  = 8'h65;
   localparam logic [7:0] OP_WRITE_RESET  = 8'h14;
   localparam logic [7:0] OP_RACE_CAL     = 8'h70;
   localparam logic [7:0] OP_RACE_START   = 8'h71;
@@ -136,7 +137,6 @@ module rxa_tile_tb;
   int      core_high_ps;
   int      core_low_ps;
   longint  core_cycle = 0;
-  longint  fab_cycle = 0;
 
   // The fabric clock starts at an odd offset so that its edges wander
   // against the core clock's.
@@ -165,7 +165,6 @@ module rxa_tile_tb;
   end
 
   always @(posedge core_clk) core_cycle <= core_cycle + 1;
-  always @(posedge fab_clk) fab_cycle <= fab_cycle + 1;
 
   // Fabric edges are computed rather than recorded, so a process woken by
   // the same edge never sees a stale time.
@@ -236,7 +235,6 @@ module rxa_tile_tb;
   beat_t  source_queue[$];
   int     source_idle_pct = 0;
   bit     source_taken = 1'b0;
-  longint in_taken_total = 0;
 
   // Offer the head beat unless an idle cycle is drawn
   task automatic source_offer(input bit allow_idle);
@@ -300,7 +298,6 @@ module rxa_tile_tb;
     if (in_valid && in_ready) begin
       source_queue.pop_front();
       source_taken = 1'b1;
-      in_taken_total++;
       if (expect_header && in_last && (in_data[127:120] == 8'h03 || in_data[127:120] == 8'h04)) begin
         read_open <= 1'b1;
         read_command_cycle = core_cycle + 1;
@@ -376,7 +373,6 @@ module rxa_tile_tb;
   // ==========================================================================
   bit     ahb_drive_now = 1'b0;
   longint ahb_address_cycle = 0;
-  longint ahb_done_cycle = 0;
 
   task automatic ahb_access(input  logic [11:0] address,
                             input  logic        write,
@@ -442,7 +438,6 @@ module rxa_tile_tb;
     end
     read_data = fab_hrdata;
     error = fab_hresp;
-    ahb_done_cycle = core_cycle;
     if (error && !first_error_cycle) begin
       fail($sformatf("ERROR response at 0x%03h without its first cycle", address));
     end
@@ -492,7 +487,6 @@ module rxa_tile_tb;
   logic [31:0]       selector = '0;
   bit                selector_matched = 1'b0;
   longint            race_latency = -1;
-  longint            test_start_cycle = 0;
 
   task automatic register_access(input logic [7:0] op, input logic [7:0] flags, input logic [31:0] arg,
                                  input logic [31:0] mask, input logic [127:0] data);
@@ -634,6 +628,33 @@ module rxa_tile_tb;
     read_quiet(REG_STAMP_B, stamp_b);
     if (stamp_b - stamp_a != data[31:0]) begin
       fail($sformatf("STAMP_B - STAMP_A is %0d cycles, expected %0d", stamp_b - stamp_a, data[31:0]));
+    end
+  endtask
+
+  // Each partition runs 64 (N + 1) cycles plus its own stalls and a few
+  // cycles of fill, and the run ends with the slowest partition. The sum of
+  // the four partitions' stalls therefore lies between the slowest one's and
+  // four times it. The stamps must span at least their steps' frames.
+  task automatic stall_check(input logic [127:0] data);
+    logic [31:0] stalls;
+    logic [31:0] cycles;
+    logic [31:0] stamp_a;
+    logic [31:0] stamp_b;
+    longint      extra;
+
+    read_quiet(REG_STALL_CYCLES, stalls);
+    read_quiet(REG_RUN_CYCLES, cycles);
+    extra = longint'(cycles) - 64 * (longint'(data[31:0]) + 1);
+    if (extra < 0 || longint'(stalls) < extra - 16 || longint'(stalls) > 4 * extra) begin
+      fail($sformatf("STALL_CYCLES %0d does not fit RUN_CYCLES %0d for %0d steps",
+                     stalls, cycles, data[31:0]));
+    end
+    if (data[95:64] != 0) begin
+      read_quiet(REG_STAMP_A, stamp_a);
+      read_quiet(REG_STAMP_B, stamp_b);
+      if (stamp_b > cycles || stamp_a > stamp_b || stamp_b - stamp_a < 64 * (data[95:64] - data[63:32])) begin
+        fail($sformatf("stamps %0d and %0d do not fit RUN_CYCLES %0d", stamp_a, stamp_b, cycles));
+      end
     end
   endtask
 
@@ -920,6 +941,10 @@ module rxa_tile_tb;
 
         OP_FIGURE: begin
           show_figure(arg, data);
+        end
+
+        OP_STALL_CHECK: begin
+          stall_check(data);
         end
 
         OP_STAMP_CHECK: begin

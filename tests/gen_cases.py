@@ -48,6 +48,7 @@ OP_IRQ          = 0x62
 OP_RANGE        = 0x63
 OP_WRITE_RESET  = 0x14
 OP_MARK         = 0x64
+OP_STALL_CHECK  = 0x65
 OP_RACE_CAL     = 0x70
 OP_RACE_START   = 0x71
 
@@ -197,6 +198,10 @@ class Bench:
         self.emit(OP_STAMP_CHECK, data=frame * (stamp_b - stamp_a))
         self.range(model.REG_STAMP_A, frame * stamp_a, frame * stamp_a + 16)
         self.range(model.REG_RUN_CYCLES, frame * (steps + 1), frame * (steps + 1) + 16)
+
+    def stall_check(self, stamp_a=0, stamp_b=0):
+        steps = self.tile.read_reg(model.REG_STEP_COUNT)
+        self.emit(OP_STALL_CHECK, data=(stamp_b << 64) | (stamp_a << 32) | steps)
 
     def status(self, extra=0):
         """Exact STATUS read, model bits plus the ones the model does not keep."""
@@ -476,8 +481,17 @@ def test_random():
     bench.program(24, 3, rng.randrange(1 << 32), seeds_of(rng), ladder_t, ladder_b,
                   permutation(rng), stamp_a=2, stamp_b=20)
     bench.load_rows(problem[0])
-    bench.load_replicas(problem, random_states(rng))
+    states = random_states(rng)
+    bench.load_replicas(problem, states)
+
+    # Step count and energy registers that wrap during the run
+    spins, _ = states[3]
+    bench.load_replica(3, problem, spins, (1 << 24) - 5)
+    spins, step_count = states[9]
+    fields = model.local_fields(problem[0], problem[1], spins)
+    bench.packet(model.pack_write_replica(9, spins, fields, -(1 << 23) + 30, step_count))
     bench.run("random")
+    bench.stall_check(2, 20)
     bench.emit(OP_FIGURE, arg=1)
     bench.read_all("random")
     for bank in range(8):
@@ -506,17 +520,20 @@ def test_exchange():
     ladder_t, ladder_b = random_ladder(rng, top=2500)
     bench.program(12, 1, rng.randrange(1 << 32), seeds, ladder_t, ladder_b, permutation(rng))
     bench.run("M1")
+    bench.stall_check()
     bench.read_all("M1")
 
     bench.write(model.REG_INTERVAL, 2)
     bench.write(model.REG_STEPS, 10)
     bench.write(model.REG_XSEED, rng.randrange(1 << 32))
     bench.run("M2")
+    bench.stall_check()
     bench.read_all("M2")
 
     # The event after step 8 would apply from step 10, past the run's end.
     bench.write(model.REG_STEPS, 9)
     bench.run("M2 N9")
+    bench.stall_check()
     bench.read_all("M2 N9")
     return bench
 
