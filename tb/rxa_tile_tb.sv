@@ -19,6 +19,7 @@ module rxa_tile_tb;
   localparam logic [7:0] OP_READ         = 8'h11;
   localparam logic [7:0] OP_POLL         = 8'h12;
   localparam logic [7:0] OP_WRITE_ABORT  = 8'h13;
+  localparam logic [7:0] OP_WRITE_RESET  = 8'h14;
   localparam logic [7:0] OP_CORE_RESET   = 8'h20;
   localparam logic [7:0] OP_CORE_RELEASE = 8'h21;
   localparam logic [7:0] OP_FAB_RESET    = 8'h22;
@@ -42,7 +43,6 @@ module rxa_tile_tb;
   localparam logic [7:0] OP_RANGE        = 8'h63;
   localparam logic [7:0] OP_MARK         = 8'h64;
   localparam logic [7:0] OP_STALL_CHECK  = 8'h65;
-  localparam logic [7:0] OP_WRITE_RESET  = 8'h14;
   localparam logic [7:0] OP_RACE_CAL     = 8'h70;
   localparam logic [7:0] OP_RACE_START   = 8'h71;
 
@@ -61,9 +61,9 @@ module rxa_tile_tb;
   localparam logic [11:0] REG_STAMP_B      = 12'h04C;
 
   // Bench limits
-  localparam longint OP_LIMIT_CYCLES = 80000;
-  localparam realtime WATCHDOG_NS    = 2000000.0;
-  localparam int FAIL_LIMIT          = 40;
+  localparam longint  OP_LIMIT_CYCLES = 80000;
+  localparam realtime WATCHDOG_NS     = 2000000.0;
+  localparam int      FAIL_LIMIT      = 40;
 
   // ==========================================================================
   // Ports of the tile
@@ -935,7 +935,7 @@ module rxa_tile_tb;
 
         OP_SEL_REQUIRE: begin
           if (!selector_matched) begin
-            fail($sformatf("value %0d matches none of the expected outcomes", selector));
+            fail($sformatf("value 0x%08h (%0d) matches none of the expected outcomes", selector, selector));
           end
         end
 
