@@ -20,7 +20,7 @@ module rxa_ahb_slave (
   output logic        hresp,
   output logic        irq,
 
-  // Core reset level from the core's synchroniser
+  // Core reset input, asynchronous
   input  logic        core_ready,
 
   // Register access handshake
@@ -52,6 +52,7 @@ module rxa_ahb_slave (
   } state_t;
 
   state_t      state;
+  state_t      offered_state;
   logic        ready_state;
   logic        address_phase;
   logic [9:0]  word;
@@ -109,22 +110,46 @@ module rxa_ahb_slave (
                     || ((word[9:7] == 3'd0) && (word[6:5] != 2'd0));
   assign bad_access = (hsize != 3'd2) || (haddr[1:0] != 2'd0) || !mapped;
 
+  always_comb begin
+    if (!address_phase) begin
+      offered_state = NONE;
+    end else if (bad_access) begin
+      offered_state = ERROR_FIRST;
+    end else if (local_access) begin
+      offered_state = LOCAL;
+    end else begin
+      offered_state = CORE_LOAD;
+    end
+  end
+
   // ==========================================================================
   // Data phase
   // ==========================================================================
 
+  // The synchronised reset ends two cycles after the port, so a transfer
+  // offered in those cycles is still taken. Only a handshake in progress is
+  // dropped by the reset, and the other states end by themselves.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst && ((state == CORE_ARM) || (state == CORE_WAIT))) begin
       state   <= NONE;
       request <= 1'b0;
+    end else if (rst) begin
+      request <= 1'b0;
+      case (state)
+        ERROR_FIRST: state <= ERROR_SECOND;
+        CORE_LOAD:   state <= CORE_ARM;
+        default:     state <= offered_state;
+      endcase
     end else begin
       case (state)
         ERROR_FIRST: begin
           state <= ERROR_SECOND;
         end
 
+        // The core reset is judged one cycle after the address phase, so an
+        // access in the first cycle after the release is performed.
         CORE_LOAD: begin
-          state <= core_ready_sync ? CORE_ARM : ERROR_FIRST;
+          state <= CORE_ARM;
         end
 
         CORE_ARM: begin
@@ -147,15 +172,7 @@ module rxa_ahb_slave (
         end
 
         default: begin
-          if (!address_phase) begin
-            state <= NONE;
-          end else if (bad_access) begin
-            state <= ERROR_FIRST;
-          end else if (local_access) begin
-            state <= LOCAL;
-          end else begin
-            state <= CORE_LOAD;
-          end
+          state <= offered_state;
         end
       endcase
     end

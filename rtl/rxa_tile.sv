@@ -107,7 +107,7 @@ module rxa_tile
     .hrdata           (fab_hrdata),
     .hresp            (fab_hresp),
     .irq              (fab_irq),
-    .core_ready       (core_rst_sync_n),
+    .core_ready       (core_rst_n),
     .request          (request),
     .request_word     (request_word),
     .request_write    (request_write),
