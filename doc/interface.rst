@@ -186,10 +186,16 @@ Header bits not named are zero.
 4.3 Acceptance rules
 --------------------
 
-``in_ready`` is high exactly when the core is out of reset, no run is active
-or pending, and no read is open. A read is open from the cycle after its
-command beat is taken until its ``out_last`` beat is taken. A packet is open
-from the cycle after its header is taken until its ``in_last`` beat is taken.
+``in_ready`` is high when the core is out of reset, no run is active, no
+read is open, and either no start is pending or a packet is open. A packet
+that is open when a start is written is therefore taken to its end, and the
+next packet waits for the run. ``in_ready`` is also low for one cycle after
+the last beat of every WRITE_REPLICA packet, while the step count from its
+header is written.
+
+A read is open from the cycle after its command beat is taken until its
+``out_last`` beat is taken. A packet is open from the cycle after its header
+is taken until its ``in_last`` beat is taken.
 
 5. Where requests meet
 ======================
@@ -210,7 +216,8 @@ AHB read of any register during a run        current value, OKAY
 START while a packet is open                 pending until ``in_last`` is taken
 START while a read is open                   pending until ``out_last`` is taken
 START in the cycle a header beat is taken    that packet is open, start pending
-input beat offered while a start is pending  not taken (``in_ready`` low)
+input beat offered while a start is pending  taken if a packet is open, else
+                                             not taken
 START while a run is active                  ignored
 STOP while a start is pending                the start is cancelled
 write to a replica that a read is returning  cannot meet: no input beat is taken
