@@ -14,16 +14,21 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
          NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE)" PROJECT_DIR=$(CURDIR)
 
+# A variant (PARTITION_VARIANT=name PARTITION_FLAGS="...") builds beside base.
+PARTITION_VARIANT ?= base
+
 PARTITION_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk \
-                   WORK_HOME=$(BUILD)/flow/rxa_partition $(PARTITION_FLAGS)
+                   WORK_HOME=$(BUILD)/flow/rxa_partition FLOW_VARIANT=$(PARTITION_VARIANT) $(PARTITION_FLAGS)
 TILE_ORFS      = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_tile/config.mk \
                    WORK_HOME=$(BUILD)/flow/rxa_tile $(TILE_FLAGS)
 
-PARTITION_RESULTS = $(BUILD)/flow/rxa_partition/results/asap7/rxa_partition/base
+PARTITION_RESULTS = $(BUILD)/flow/rxa_partition/results/asap7/rxa_partition/$(PARTITION_VARIANT)
+PARTITION_REPORTS = $(BUILD)/flow/rxa_partition/reports/asap7/rxa_partition/$(PARTITION_VARIANT)
 TILE_RESULTS      = $(BUILD)/flow/rxa_tile/results/asap7/rxa_tile/base
+TILE_REPORTS      = $(BUILD)/flow/rxa_tile/reports/asap7/rxa_tile/base
 
 .PHONY: all partition-synth partition-floorplan partition-place partition-gp \
-        partition-check tile-synth ci ci-signoff ci-flow early early-partition early-tile \
+        partition-check partition-image tile-synth ci ci-signoff ci-flow early early-partition early-tile \
         validate clean-partition clean-tile
 
 all: ci-flow
@@ -34,7 +39,7 @@ all: ci-flow
 partition-synth:
 	$(PARTITION_ORFS) synth
 	$(PYTHON) scripts/count_cells.py $(PARTITION_RESULTS)/1_2_yosys.v --limit 44000 \
-	  | tee $(BUILD)/flow/rxa_partition/cells.txt
+	  | tee $(PARTITION_REPORTS)/cells.txt
 
 partition-floorplan: partition-synth
 	$(PARTITION_ORFS) floorplan
@@ -49,9 +54,14 @@ partition-check:
 	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
 	  CHECK_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb \
 	  CHECK_SDC=$(CURDIR)/flow/sdc/rxa_partition_func.sdc \
-	  CHECK_JSON=$(BUILD)/flow/rxa_partition/placed.json \
-	  CHECK_TIMING=$(BUILD)/flow/rxa_partition/placed_timing.txt
-	$(PYTHON) scripts/check_floorplan.py $(BUILD)/flow/rxa_partition/placed.json
+	  CHECK_JSON=$(PARTITION_REPORTS)/placed.json \
+	  CHECK_TIMING=$(PARTITION_REPORTS)/placed_timing.txt
+	$(PYTHON) scripts/check_floorplan.py $(PARTITION_REPORTS)/placed.json
+
+partition-image:
+	cd $(BUILD)/flow/rxa_partition && QT_QPA_PLATFORM=offscreen \
+	  IMAGE_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(PARTITION_REPORTS)/placed.png \
+	  openroad -gui -exit -no_splash $(CURDIR)/flow/lib/save_layout.tcl
 
 # ----------------------------------------------------------------------------
 # Tile
@@ -59,7 +69,7 @@ partition-check:
 tile-synth:
 	$(TILE_ORFS) synth
 	$(PYTHON) scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v --limit 28000 \
-	  | tee $(BUILD)/flow/rxa_tile/cells.txt
+	  | tee $(TILE_REPORTS)/cells.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -32,12 +32,21 @@
   "bench": {
     "top": "rxa_tile_tb",
     "files": [
-      "rtl/rxa_sync.sv",
-      "rtl/rxa_reset_sync.sv",
-      "rtl/rxa_coupling_bank.sv",
-      "rtl/rxa_request_queue.sv",
+      "rtl/rxa_ahb_slave.sv",
       "rtl/rxa_arbiter.sv",
+      "rtl/rxa_coupling_bank.sv",
+      "rtl/rxa_coupling_store.sv",
+      "rtl/rxa_exchange.sv",
+      "rtl/rxa_reg_bridge.sv",
+      "rtl/rxa_registers.sv",
+      "rtl/rxa_request_queue.sv",
+      "rtl/rxa_reset_sync.sv",
+      "rtl/rxa_run_control.sv",
+      "rtl/rxa_stream_in.sv",
+      "rtl/rxa_stream_out.sv",
+      "rtl/rxa_sync.sv",
       "rtl/rxa_tile.sv",
+      "rtl/rxa_xbar_stage.sv",
       "tb/macros/fakeregfile_64x64.sv",
       "tb/macros/fakeram_256x128.sv",
       "tb/rxa_tile_tb.sv"
@@ -46,7 +55,7 @@
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.g_partition[0].u_partition",
+    "instance": "dut.u_part0",
     "plusargs": [
       "+test=workload",
       "+test=random",

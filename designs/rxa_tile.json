@@ -2,9 +2,13 @@
   "top": "rxa_tile",
   "files": [
     "rtl/rxa_pkg.sv",
+    "rtl/rxa_ahb_slave.sv",
+    "rtl/rxa_arbiter.sv",
     "rtl/rxa_clock_gate.sv",
+    "rtl/rxa_coupling_bank.sv",
+    "rtl/rxa_coupling_store.sv",
+    "rtl/rxa_exchange.sv",
     "rtl/rxa_field_ram.sv",
-    "rtl/rxa_xorshift32.sv",
     "rtl/rxa_part_lane.sv",
     "rtl/rxa_part_replicas.sv",
     "rtl/rxa_part_select.sv",
@@ -15,12 +19,17 @@
     "rtl/rxa_part_trial_source.sv",
     "rtl/rxa_part_update.sv",
     "rtl/rxa_partition.sv",
-    "rtl/rxa_sync.sv",
-    "rtl/rxa_reset_sync.sv",
-    "rtl/rxa_coupling_bank.sv",
+    "rtl/rxa_reg_bridge.sv",
+    "rtl/rxa_registers.sv",
     "rtl/rxa_request_queue.sv",
-    "rtl/rxa_arbiter.sv",
-    "rtl/rxa_tile.sv"
+    "rtl/rxa_reset_sync.sv",
+    "rtl/rxa_run_control.sv",
+    "rtl/rxa_stream_in.sv",
+    "rtl/rxa_stream_out.sv",
+    "rtl/rxa_sync.sv",
+    "rtl/rxa_tile.sv",
+    "rtl/rxa_xbar_stage.sv",
+    "rtl/rxa_xorshift32.sv"
   ],
   "inc": [],
   "clocks": [

@@ -25,7 +25,13 @@ sdc  = ["flow/sdc/rxa_partition_shift.sdc"]
 # ----------------------------------------------------------------------------
 # A port path crosses the channel between two registers in one cycle. The
 # partition keeps 350 ps at its outputs and 300 ps at its inputs, so the top
-# sees the rest as the partition's output and input delays.
+# sees the rest as the partition's output and input delays. Field memory
+# read data leaves the macros through two selection levels and keeps 500 ps.
+[[timing.port]]
+name      = ["mem_rvalid", "mem_rdata*"]
+modes     = ["func"]
+output_ns = [0.0, 0.437]
+
 [[timing.port]]
 name      = ["row_*", "mem_*", "xchg_*", "ctl_*", "core_rst_n"]
 modes     = ["func"]

@@ -58,6 +58,18 @@ modes  = ["func"]
 reason = "each asynchronous reset is synchronised in its own domain by two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["request", "done_acknowledge", "acknowledge", "done_request", "core_rst_sync_n"]
+modes  = ["func"]
+reason = "handshake levels of the register crossing and the run end, and the core reset state seen by the fabric"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["request_word", "request_write", "request_wdata", "response_rdata", "response_error"]
+modes  = ["func"]
+reason = "held by the four-phase handshake until the synchronised request or acknowledge is seen"
+
+[[crossing]]
 scheme = "other"
 from   = ["core_rst_n", "fab_rst_n"]
 modes  = ["shift"]

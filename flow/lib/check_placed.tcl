@@ -35,14 +35,34 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_messages [sta::redirect_string_end]
 puts $setup_messages
-set unconstrained 0
+# A scan input under its written false path leaves the first SI of its chain
+# without a check in this mode. Any other endpoint without one is a fault.
+set unconstrained {}
+set listing 0
 foreach line [split $setup_messages "\n"] {
-  if {[regexp {^\s*Warning: There (?:is|are) (\d+) unconstrained endpoint} $line -> count]} {
-    set unconstrained $count
+  if {[regexp {unconstrained endpoint} $line]} {
+    set listing 1
+    continue
   }
+  if {$listing && [regexp {^\s+(\S+)$} $line -> pin_name]} {
+    set pin [get_pins -quiet $pin_name]
+    set from_scan_port 0
+    if {$pin ne "" && [get_property $pin lib_pin_name] eq "SI"} {
+      foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
+        if {[string match scan_in* [get_name $port]]} {
+          set from_scan_port 1
+        }
+      }
+    }
+    if {!$from_scan_port} {
+      lappend unconstrained $pin_name
+    }
+    continue
+  }
+  set listing 0
 }
-if {$unconstrained > 0} {
-  lappend faults "$unconstrained unconstrained endpoints"
+if {[llength $unconstrained] > 0} {
+  lappend faults "[llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
 }
 
 # ----------------------------------------------------------------------------
@@ -104,8 +124,8 @@ foreach name {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Timing
 # ----------------------------------------------------------------------------
-set wns [sta::worst_slack_cmd max]
-set tns [sta::total_negative_slack_cmd max]
+set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $::env(CHECK_TIMING)
 report_tns >> $::env(CHECK_TIMING)
@@ -117,6 +137,10 @@ report_wns >> $::env(CHECK_TIMING)
 proc microns {value} {
   global micron
   return [format %.3f [expr {double($value) / $micron}]]
+}
+
+proc quote {text} {
+  return "\"[string map {\\ \\\\ \" \\\"} $text]\""
 }
 
 set cell_area 0.0
@@ -149,15 +173,15 @@ foreach term [$block getBTerms] {
       set layer [[$shape getTechLayer] getName]
     }
   }
-  lappend pins [format {{"name": "%s", "use": "%s", "layer": "%s", "x": %s, "y": %s}} \
-    [$term getName] [$term getSigType] $layer [microns [$box xCenter]] [microns [$box yCenter]]]
+  lappend pins [format {{"name": %s, "use": "%s", "layer": "%s", "x": %s, "y": %s}} \
+    [quote [$term getName]] [$term getSigType] $layer [microns [$box xCenter]] [microns [$box yCenter]]]
 }
 
 set macro_rows {}
 foreach inst $macros {
   set box [$inst getBBox]
-  lappend macro_rows [format {{"name": "%s", "master": "%s", "orient": "%s", "x": %s, "y": %s, "width": %s, "height": %s}} \
-    [$inst getName] [[$inst getMaster] getName] [$inst getOrient] [microns [$box xMin]] \
+  lappend macro_rows [format {{"name": %s, "master": "%s", "orient": "%s", "x": %s, "y": %s, "width": %s, "height": %s}} \
+    [quote [$inst getName]] [[$inst getMaster] getName] [$inst getOrient] [microns [$box xMin]] \
     [microns [$box yMin]] [microns [$box getDX]] [microns [$box getDY]]]
 }
 
@@ -212,7 +236,7 @@ puts $json "  \"macros\": \[[join $macro_rows {, }]\],"
 puts $json "  \"blockages\": \[[join $blockages {, }]\],"
 puts $json "  \"chains\": \[[join $chains {, }]\],"
 puts $json "  \"pins\": \[[join $pins {, }]\],"
-puts $json "  \"faults\": \[[join [lmap fault $faults {format {"%s"} [string map {\" '} $fault]}] {, }]\]"
+puts $json "  \"faults\": \[[join [lmap fault $faults {quote $fault}] {, }]\]"
 puts $json "}"
 close $json
 

@@ -41,5 +41,5 @@ export MAX_ROUTING_LAYER     = M6
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY             = 0.62
-export POST_GLOBAL_PLACE_TCL     = $(FLOW_LIB)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL     = $(BLOCK_DIR)/place.tcl
 export SCAN_CHAINS               = 6

@@ -39,12 +39,13 @@ foreach entry $field_macros {
   set height  [expr {double([$master getHeight]) / $micron}]
   set column  [expr {$macro_index / 2}]
   set x       [expr {$core_llx + $column * $column_step}]
+  # The macro pins sit on M4 tracks (0.048 um), so y is snapped inwards to
+  # them, and x to the placement sites.
   if {$macro_index % 2 == 0} {
-    set y $core_lly
+    set y [expr {ceil($core_lly / 0.048) * 0.048}]
   } else {
-    set y [expr {$core_ury - $height}]
+    set y [expr {floor(($core_ury - $height) / 0.048) * 0.048}]
   }
-  # Snap to the site grid so that rows cut cleanly around the macro.
   set x [expr {round($x / 0.054) * 0.054}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   incr macro_index

@@ -17,7 +17,10 @@ TILE_RTL ?= $(filter-out $(PROJECT_DIR)/rtl/rxa_pkg.sv,$(sort $(wildcard $(PROJE
 
 export VERILOG_FILES    = $(PROJECT_DIR)/rtl/rxa_pkg.sv $(TILE_RTL)
 export SYNTH_BLACKBOXES = rxa_partition
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_canonicalize.tcl
 export SDC_FILE         = $(PROJECT_DIR)/flow/sdc/rxa_tile_func.sdc
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# The field macro's views are loaded too, because the partition's RTL that
+# is read for its ports names it.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
