@@ -15,26 +15,44 @@ module rxa_part_slice_buffer
   output logic               empty_next
 );
 
-  localparam int               POINTER_W = $clog2(SLICE_BUFFER);
-  localparam logic [POINTER_W:0] FULL      = (POINTER_W+1)'(SLICE_BUFFER);
+  // The oldest slice sits in its own register, so the update stage reads
+  // the couplings straight from a flip-flop. The other seven wait in a ring.
+  localparam int                 RING      = SLICE_BUFFER - 1;
+  localparam int                 POINTER_W = $clog2(RING);
+  localparam int                 COUNT_W   = $clog2(SLICE_BUFFER + 1);
+  localparam logic [POINTER_W-1:0] LAST    = POINTER_W'(RING - 1);
+  localparam logic [COUNT_W-1:0]   FULL    = COUNT_W'(SLICE_BUFFER);
 
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [POINTER_W:0]   count;
-  logic [POINTER_W:0]   count_next;
+  logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   count_next;
+  logic                 ring_empty;
+  logic                 head_open;
+  logic                 head_load;
+  logic                 bypass;
+  logic                 ring_write;
+  logic                 ring_read;
 
-  // Entries
-  // The slice port is written straight into an entry, so the entry is the
-  // input register of row_slice_data.
-  logic [SLICE_W-1:0] stored [SLICE_BUFFER];
+  assign empty      = (count == '0);
+  assign ring_empty = (count <= COUNT_W'(1));
+  assign head_open  = empty | pop;
+  assign bypass     = head_open & ring_empty & push;
+  assign ring_write = push & ~bypass;
+  assign ring_read  = head_open & ~ring_empty;
+  assign head_load  = bypass | ring_read;
 
-  for (genvar entry = 0; entry < SLICE_BUFFER; entry++) begin : g_entry
+  // Ring entries
+  // Each entry is the input register of row_slice_data for its writes.
+  logic [SLICE_W-1:0] stored [RING];
+
+  for (genvar entry = 0; entry < RING; entry++) begin : g_entry
     logic               gated_clk;
     logic [SLICE_W-1:0] data_q;
 
     rxa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (write_pointer == entry[POINTER_W-1:0])),
+      .enable    (ring_write & (write_pointer == POINTER_W'(entry))),
       .reset     (~rst_n),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
@@ -47,11 +65,23 @@ module rxa_part_slice_buffer
     assign stored[entry] = data_q;
   end
 
-  assign head = stored[read_pointer];
+  // Head
+  logic head_clk;
+
+  rxa_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .reset     (~rst_n),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= ring_read ? stored[read_pointer] : push_data;
+  end
 
   // Pointers and occupancy
-  assign count_next = count + {{POINTER_W{1'b0}}, push} - {{POINTER_W{1'b0}}, pop};
-  assign empty      = (count == '0);
+  assign count_next = count + {{(COUNT_W-1){1'b0}}, push} - {{(COUNT_W-1){1'b0}}, pop};
   assign empty_next = (count_next == '0);
 
   always_ff @(posedge clk) begin
@@ -60,11 +90,11 @@ module rxa_part_slice_buffer
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= write_pointer + 1'b1;
+      if (ring_write) begin
+        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+      if (ring_read) begin
+        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
     end
