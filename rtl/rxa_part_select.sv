@@ -16,6 +16,7 @@ module rxa_part_select
   input  logic                        parity,
   input  logic [LANES-1:0]            candidate_valid,
   input  logic [LANES*PRIORITY_W-1:0] candidate_priority,
+  input  logic [LANES/4*6-1:0]        candidate_order,
   input  logic [LANES*FIELD_W-1:0]    candidate_field,
   input  logic [LANES-1:0]            candidate_spin,
 
@@ -61,6 +62,7 @@ module rxa_part_select
     rxa_part_tournament u_tournament (
       .entry_valid    (candidate_valid[4*quad +: 4]),
       .entry_priority (candidate_priority[4*quad*PRIORITY_W +: 4*PRIORITY_W]),
+      .order          (candidate_order[6*quad +: 6]),
       .winner         (winner),
       .best_valid     (first_valid[quad]),
       .best_priority  (first_priority[quad*PRIORITY_W +: PRIORITY_W])
@@ -88,14 +90,31 @@ module rxa_part_select
   logic [1:0]              second_spin;
 
   for (genvar half = 0; half < 2; half++) begin : g_second
-    logic [3:0]         winner;
-    logic [1:0]         lane;
-    logic [FIELD_W-1:0] field;
-    logic               spin;
+    logic [PRIORITY_W-1:0] priority0;
+    logic [PRIORITY_W-1:0] priority1;
+    logic [PRIORITY_W-1:0] priority2;
+    logic [PRIORITY_W-1:0] priority3;
+    logic [5:0]            order;
+    logic [3:0]            winner;
+    logic [1:0]            lane;
+    logic [FIELD_W-1:0]    field;
+    logic                  spin;
+
+    assign priority0 = first_priority[(4*half+0)*PRIORITY_W +: PRIORITY_W];
+    assign priority1 = first_priority[(4*half+1)*PRIORITY_W +: PRIORITY_W];
+    assign priority2 = first_priority[(4*half+2)*PRIORITY_W +: PRIORITY_W];
+    assign priority3 = first_priority[(4*half+3)*PRIORITY_W +: PRIORITY_W];
+    assign order     = {priority2 >= priority3,
+                        priority1 >= priority3,
+                        priority1 >= priority2,
+                        priority0 >= priority3,
+                        priority0 >= priority2,
+                        priority0 >= priority1};
 
     rxa_part_tournament u_tournament (
       .entry_valid    (first_valid[4*half +: 4]),
       .entry_priority (first_priority[4*half*PRIORITY_W +: 4*PRIORITY_W]),
+      .order          (order),
       .winner         (winner),
       .best_valid     (second_valid[half]),
       .best_priority  (second_priority[half*PRIORITY_W +: PRIORITY_W])

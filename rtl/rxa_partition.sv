@@ -295,6 +295,7 @@ module rxa_partition
 
   logic [LANES-1:0]            candidate_valid;
   logic [LANES*PRIORITY_W-1:0] candidate_priority;
+  logic [LANES/4*6-1:0]        candidate_order;
   logic [LANES*FIELD_W-1:0]    candidate_field;
   logic [LANES-1:0]            candidate_spin;
 
@@ -316,6 +317,7 @@ module rxa_partition
     .write_words        (update_words),
     .candidate_valid    (candidate_valid),
     .candidate_priority (candidate_priority),
+    .candidate_order    (candidate_order),
     .candidate_field    (candidate_field),
     .candidate_spin     (candidate_spin)
   );
@@ -347,6 +349,7 @@ module rxa_partition
     .parity             (select_parity),
     .candidate_valid    (candidate_valid),
     .candidate_priority (candidate_priority),
+    .candidate_order    (candidate_order),
     .candidate_field    (candidate_field),
     .candidate_spin     (candidate_spin),
     .request_valid      (row_req_valid),
@@ -405,36 +408,43 @@ module rxa_partition
   // ==========================================================================
 
   // Field words are driven straight from the macro outputs, which meets the
-  // two-cycle read latency.
-  logic                read_select;
-  logic [1:0]          read_pair;
+  // two-cycle read latency. The pair selects are registered one-hot, so
+  // their fanout settles while the macros are still reading.
+  logic [3:0]          pair_enable;
+  logic [ENERGY_W-1:0] register_value;
   logic [ENERGY_W-1:0] read_register;
+
+  always_comb begin
+    case (register_index)
+      2'd0:    register_value = read_energy;
+      2'd1:    register_value = read_step;
+      2'd2:    register_value = {{(ENERGY_W-TEMP_W){1'b0}}, read_temperature};
+      default: register_value = '0;
+    endcase
+  end
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       mem_rvalid    <= 1'b0;
-      read_select   <= 1'b0;
-      read_pair     <= '0;
+      pair_enable   <= '0;
       read_register <= '0;
     end else begin
       mem_rvalid <= field_read | register_read;
       if (field_read || register_read) begin
-        read_select <= mem_sel_q;
-        read_pair   <= field_pair;
-      end
-      if (register_read) begin
-        case (register_index)
-          2'd0:    read_register <= read_energy;
-          2'd1:    read_register <= read_step;
-          2'd2:    read_register <= {{(ENERGY_W-TEMP_W){1'b0}}, read_temperature};
-          default: read_register <= '0;
-        endcase
+        for (int pair = 0; pair < 4; pair++) begin
+          pair_enable[pair] <= field_read & (field_pair == pair[1:0]);
+        end
+        read_register <= register_read ? register_value : '0;
       end
     end
   end
 
-  assign mem_rdata = read_select ? {{(BEAT_W-ENERGY_W){1'b0}}, read_register}
-                                 : read_words[read_pair*BEAT_W +: BEAT_W];
+  always_comb begin
+    mem_rdata = {{(BEAT_W-ENERGY_W){1'b0}}, read_register};
+    for (int pair = 0; pair < 4; pair++) begin
+      mem_rdata = mem_rdata | ({BEAT_W{pair_enable[pair]}} & read_words[pair*BEAT_W +: BEAT_W]);
+    end
+  end
 
   // ==========================================================================
   // Run status
