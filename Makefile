@@ -59,15 +59,17 @@ partition-check:
 	$(PYTHON) scripts/check_floorplan.py $(PARTITION_REPORTS)/placed.json
 
 partition-image:
-	cd $(BUILD)/flow/rxa_partition && QT_QPA_PLATFORM=offscreen \
-	  IMAGE_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb IMAGE_PNG=$(PARTITION_REPORTS)/placed.png \
-	  openroad -gui -exit -no_splash $(CURDIR)/flow/lib/save_layout.tcl
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lib/save_layout.tcl RUN_LOG_NAME_STEM=save_layout \
+	  IMAGE_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb IMAGE_DEF=$(PARTITION_REPORTS)/placed.def
+	klayout -zz -r flow/lib/save_layout.py -rd layout_def=$(PARTITION_REPORTS)/placed.def \
+	  -rd lefs="$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef" \
+	  -rd png=$(PARTITION_REPORTS)/placed.png
 
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 tile-synth:
-	$(TILE_ORFS) synth
+	$(TILE_ORFS) $(TILE_RESULTS)/1_2_yosys.v
 	$(PYTHON) scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v --limit 28000 \
 	  | tee $(TILE_REPORTS)/cells.txt
 

@@ -28,6 +28,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # ----------------------------------------------------------------------------
 export PARTITION_UTILIZATION = 52
 export PARTITION_ROWS        = 220
+export FIELD_COLUMN_PITCH    = 25
 export PRE_FLOORPLAN_TCL     = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl

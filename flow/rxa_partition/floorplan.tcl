@@ -15,9 +15,10 @@ set core_ury [expr {double([$core yMax]) / $micron}]
 # ----------------------------------------------------------------------------
 # Macro m holds lanes 4m to 4m+3. Macros 2c and 2c+1 stand in column c, one
 # on the core's south edge and one on its north edge, with their pins facing
-# east into the strip that holds lanes 8c to 8c+7. The four columns start at
-# even steps across the core, so the lane strips are alike and the shared
-# logic fills the strip east of the last column, against the signal pins.
+# east into the strip that holds lanes 8c to 8c+7. Column c starts at c
+# times FIELD_COLUMN_PITCH percent of the core width, so the strip east of
+# the last column, which also holds the shared logic beside the signal pins,
+# is the widest.
 set field_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -30,7 +31,7 @@ if {[llength $field_macros] != 8} {
   utl::error FLW 901 "expected 8 field macros, found [llength $field_macros]"
 }
 
-set column_step [expr {($core_urx - $core_llx) / 4.0}]
+set column_step [expr {($core_urx - $core_llx) * $::env(FIELD_COLUMN_PITCH) / 100.0}]
 set macro_index 0
 foreach entry $field_macros {
   set inst    [lindex $entry 1]

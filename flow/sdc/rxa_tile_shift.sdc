@@ -6,7 +6,7 @@
 # core_clk
 # ----------------------------------------------------------------------------
 create_clock -name core_clk -period 10000 [get_ports core_clk]
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -setup 75 [get_clocks core_clk]
 set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
 # ----------------------------------------------------------------------------
@@ -66,10 +66,14 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 
 # Chains 0 to 27 shift on core_clk and chain 28 on fab_clk.
-set core_inputs [get_ports {core_rst_n in_valid in_data* in_last out_ready}]
-set core_outputs [get_ports {in_ready out_valid out_data* out_last}]
-lappend core_inputs  {*}[get_ports -regexp {scan_in\[([0-9]|1[0-9]|2[0-7])\]}]
-lappend core_outputs {*}[get_ports -regexp {scan_out\[([0-9]|1[0-9]|2[0-7])\]}]
+set core_inputs  {core_rst_n in_valid in_data* in_last out_ready}
+set core_outputs {in_ready out_valid out_data* out_last}
+for {set chain 0} {$chain < 28} {incr chain} {
+  lappend core_inputs  "scan_in\[$chain\]"
+  lappend core_outputs "scan_out\[$chain\]"
+}
+set core_inputs  [get_ports $core_inputs]
+set core_outputs [get_ports $core_outputs]
 
 set_input_delay  {*}$core_outside -max 3000 $core_inputs
 set_input_delay  {*}$core_outside -min 0    $core_inputs
