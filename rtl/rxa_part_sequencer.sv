@@ -26,7 +26,7 @@ module rxa_part_sequencer
   output logic [5:0]            update_slot,
   output logic                  update_trial,
   output logic                  update_pending,
-  output logic [7:0]            update_row,
+  output logic [LANES-1:0]      update_own_lanes,
   output logic                  update_spin,
   output logic                  update_new_temperatures,
 
@@ -119,8 +119,20 @@ module rxa_part_sequencer
   assign update_new_temperatures_next = advance ? (read_valid & frame_new_temperatures & (read_slot == 6'd0))
                                                 : update_new_temperatures;
 
-  logic update_exchange;
-  logic update_parity;
+  // The flipped spin's own lane is decoded on the way in, off the update
+  // stage's path to the macro write data.
+  logic             own_group;
+  logic [LANES-1:0] own_lanes;
+
+  assign own_group = read_valid & lookup_valid & (lookup_row[7:5] == read_slot[5:3]);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_own
+    assign own_lanes[lane] = own_group & (lookup_row[4:0] == lane[4:0]);
+  end
+
+  logic [7:0] update_row;
+  logic       update_exchange;
+  logic       update_parity;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,6 +142,7 @@ module rxa_part_sequencer
       update_slot             <= '0;
       update_trial            <= 1'b0;
       update_row              <= '0;
+      update_own_lanes        <= '0;
       update_spin             <= 1'b0;
       update_exchange         <= 1'b0;
       update_parity           <= 1'b0;
@@ -140,8 +153,9 @@ module rxa_part_sequencer
       if (advance) begin
         update_slot     <= read_slot;
         update_trial    <= frame_trial;
-        update_row      <= lookup_row;
-        update_spin     <= lookup_spin;
+        update_row       <= lookup_row;
+        update_own_lanes <= own_lanes;
+        update_spin      <= lookup_spin;
         update_exchange <= frame_exchange;
         update_parity   <= event_parity;
       end

@@ -17,33 +17,38 @@ module rxa_part_slice_buffer
 
   // The oldest slice sits in its own register, so the update stage reads
   // the couplings straight from a flip-flop. The other seven wait in a ring.
-  localparam int                 RING      = SLICE_BUFFER - 1;
-  localparam int                 POINTER_W = $clog2(RING);
-  localparam int                 COUNT_W   = $clog2(SLICE_BUFFER + 1);
-  localparam logic [POINTER_W-1:0] LAST    = POINTER_W'(RING - 1);
-  localparam logic [COUNT_W-1:0]   FULL    = COUNT_W'(SLICE_BUFFER);
+  localparam int                   RING      = SLICE_BUFFER - 1;
+  localparam int                   POINTER_W = $clog2(RING);
+  localparam int                   COUNT_W   = $clog2(SLICE_BUFFER + 1);
+  localparam logic [POINTER_W-1:0] LAST      = POINTER_W'(RING - 1);
+  localparam logic [COUNT_W-1:0]   FULL      = COUNT_W'(SLICE_BUFFER);
 
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
+  logic [COUNT_W-1:0]   count_after_pop;
   logic [COUNT_W-1:0]   count_next;
   logic                 ring_empty;
   logic                 head_open;
-  logic                 head_load;
-  logic                 bypass;
-  logic                 ring_write;
   logic                 ring_read;
+  logic                 ring_write;
+  logic                 head_load;
 
-  assign empty      = (count == '0);
-  assign ring_empty = (count <= COUNT_W'(1));
-  assign head_open  = empty | pop;
-  assign bypass     = head_open & ring_empty & push;
-  assign ring_write = push & ~bypass;
-  assign ring_read  = head_open & ~ring_empty;
-  assign head_load  = bypass | ring_read;
+  // The slice port arrives late in the cycle, so push only selects between
+  // results prepared without it.
+  assign empty           = (count == '0);
+  assign ring_empty      = (count <= COUNT_W'(1));
+  assign head_open       = empty | pop;
+  assign ring_read       = head_open & ~ring_empty;
+  assign ring_write      = push & ~(head_open & ring_empty);
+  assign head_load       = ring_read | (push & head_open);
+  assign count_after_pop = count - {{(COUNT_W-1){1'b0}}, pop};
+  assign count_next      = push ? count_after_pop + 1'b1 : count_after_pop;
+  assign empty_next      = ~push & (count_after_pop == '0);
 
   // Ring entries
-  // Each entry is the input register of row_slice_data for its writes.
+  // The entry at the write pointer takes every pushed slice. It is free
+  // whenever the slice goes straight to the head, and the pointer then stays.
   logic [SLICE_W-1:0] stored [RING];
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_entry
@@ -52,7 +57,7 @@ module rxa_part_slice_buffer
 
     rxa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (ring_write & (write_pointer == POINTER_W'(entry))),
+      .enable    (push & (write_pointer == POINTER_W'(entry))),
       .reset     (~rst_n),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
@@ -81,9 +86,6 @@ module rxa_part_slice_buffer
   end
 
   // Pointers and occupancy
-  assign count_next = count + {{(COUNT_W-1){1'b0}}, push} - {{(COUNT_W-1){1'b0}}, pop};
-  assign empty_next = (count_next == '0);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;

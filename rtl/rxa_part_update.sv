@@ -11,9 +11,8 @@ module rxa_part_update
   input  logic [LANES*(FIELD_W+1)-1:0]        read_words,
   input  logic [SLICE_W-1:0]                  slice,
   input  logic                                pending,
-  input  logic [7:0]                          flip_row,
+  input  logic [LANES-1:0]                    own_lanes,
   input  logic                                flip_spin,
-  input  logic [2:0]                          group,
   input  logic                                trial,
   input  logic [TEMP_W-1:0]                   temperature,
   input  logic [LANES-1:0]                    signs,
@@ -28,24 +27,15 @@ module rxa_part_update
 
   localparam int WORD_W = FIELD_W + 1;
 
-  // Flipped spin in this group
-  logic own_group;
-
-  assign own_group = pending & (flip_row[7:5] == group);
-
   // Lanes
   logic [LANES-1:0] candidate;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic own_spin;
-
-    assign own_spin = own_group & (flip_row[4:0] == lane[4:0]);
-
     rxa_part_lane u_lane (
       .word        (read_words[lane*WORD_W +: WORD_W]),
       .coupling    (slice[lane*COUPLING_W +: COUPLING_W]),
-      .apply       (pending & ~own_spin),
-      .own_spin    (own_spin),
+      .apply       (pending & ~own_lanes[lane]),
+      .own_spin    (own_lanes[lane]),
       .new_spin    (flip_spin),
       .sign        (signs[lane]),
       .temperature (temperature),

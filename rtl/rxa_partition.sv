@@ -112,32 +112,32 @@ module rxa_partition
   // Sequencer
   // ==========================================================================
 
-  logic       busy;
-  logic       run_start;
-  logic       freeze;
-  logic       read_valid;
-  logic [5:0] read_slot;
-  logic       update_valid;
-  logic [5:0] update_slot;
-  logic       update_trial;
-  logic       update_pending;
-  logic [7:0] update_row;
-  logic       update_spin;
-  logic       update_new_temperatures;
-  logic       select_valid;
-  logic [5:0] select_slot;
-  logic       select_trial;
-  logic       select_pending;
-  logic [7:0] select_row;
-  logic       select_exchange;
-  logic       select_parity;
-  logic       lookup_valid;
-  logic [7:0] lookup_row;
-  logic       lookup_spin;
-  logic       slice_empty;
-  logic       slice_empty_next;
-  logic       set_missing;
-  logic       set_missing_next;
+  logic             busy;
+  logic             run_start;
+  logic             freeze;
+  logic             read_valid;
+  logic [5:0]       read_slot;
+  logic             update_valid;
+  logic [5:0]       update_slot;
+  logic             update_trial;
+  logic             update_pending;
+  logic [LANES-1:0] update_own_lanes;
+  logic             update_spin;
+  logic             update_new_temperatures;
+  logic             select_valid;
+  logic [5:0]       select_slot;
+  logic             select_trial;
+  logic             select_pending;
+  logic [7:0]       select_row;
+  logic             select_exchange;
+  logic             select_parity;
+  logic             lookup_valid;
+  logic [7:0]       lookup_row;
+  logic             lookup_spin;
+  logic             slice_empty;
+  logic             slice_empty_next;
+  logic             set_missing;
+  logic             set_missing_next;
 
   rxa_part_sequencer u_sequencer (
     .clk                     (core_clk),
@@ -159,7 +159,7 @@ module rxa_partition
     .update_slot             (update_slot),
     .update_trial            (update_trial),
     .update_pending          (update_pending),
-    .update_row              (update_row),
+    .update_own_lanes        (update_own_lanes),
     .update_spin             (update_spin),
     .update_new_temperatures (update_new_temperatures),
     .select_valid            (select_valid),
@@ -307,9 +307,8 @@ module rxa_partition
     .read_words         (read_words),
     .slice              (slice_head),
     .pending            (update_pending),
-    .flip_row           (update_row),
+    .own_lanes          (update_own_lanes),
     .flip_spin          (update_spin),
-    .group              (update_slot[5:3]),
     .trial              (update_trial),
     .temperature        (trial_temperature),
     .signs              (signs),
