@@ -47,7 +47,6 @@ module rxa_part_select
   assign last_group = (group == 3'd7);
 
   // Level 1: lanes in fours
-  // Field, spin and lane follow the one-hot winners, off the compare path.
   logic [7:0]              first_valid;
   logic [8*PRIORITY_W-1:0] first_priority;
   logic [15:0]             first_lane;

@@ -119,8 +119,7 @@ module rxa_part_sequencer
   assign update_new_temperatures_next = advance ? (read_valid & frame_new_temperatures & (read_slot == 6'd0))
                                                 : update_new_temperatures;
 
-  // The flipped spin's own lane is decoded on the way in, off the update
-  // stage's path to the macro write data.
+  // Lane of the flipped spin
   logic             own_group;
   logic [LANES-1:0] own_lanes;
 

@@ -34,8 +34,7 @@ module rxa_part_slice_buffer
   logic                 ring_write;
   logic                 head_load;
 
-  // The slice port arrives late in the cycle, so push only selects between
-  // results prepared without it.
+  // Occupancy, with the late push applied last
   assign empty           = (count == '0);
   assign ring_empty      = (count <= COUNT_W'(1));
   assign head_open       = empty | pop;
@@ -47,8 +46,8 @@ module rxa_part_slice_buffer
   assign empty_next      = ~push & (count_after_pop == '0);
 
   // Ring entries
-  // The entry at the write pointer takes every pushed slice. It is free
-  // whenever the slice goes straight to the head, and the pointer then stays.
+  // The entry at the write pointer takes every push, because it is free when
+  // the slice goes straight to the head.
   logic [SLICE_W-1:0] stored [RING];
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_entry

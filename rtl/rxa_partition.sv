@@ -245,7 +245,7 @@ module rxa_partition
   // Field memory
   // ==========================================================================
 
-  // Both ports belong to the pipeline during a run and to mem_* between runs.
+  // Pipeline ports, mem_* between runs
   logic                    mem_access;
   logic                    field_read;
   logic                    field_write;
@@ -406,9 +406,8 @@ module rxa_partition
   // Read data
   // ==========================================================================
 
-  // Field words are driven straight from the macro outputs, which meets the
-  // two-cycle read latency. The pair selects are registered one-hot, so
-  // their fanout settles while the macros are still reading.
+  // Field words come straight from the macro outputs to meet the two-cycle
+  // read latency, through one-hot pair enables registered beforehand.
   logic [3:0]          pair_enable;
   logic [ENERGY_W-1:0] register_value;
   logic [ENERGY_W-1:0] read_register;
