@@ -19,15 +19,13 @@ module rxa_part_slice_buffer
   // the couplings straight from a flip-flop. The other seven wait in a ring.
   localparam int                   RING      = SLICE_BUFFER - 1;
   localparam int                   POINTER_W = $clog2(RING);
-  localparam int                   COUNT_W   = $clog2(SLICE_BUFFER + 1);
   localparam logic [POINTER_W-1:0] LAST      = POINTER_W'(RING - 1);
-  localparam logic [COUNT_W-1:0]   FULL      = COUNT_W'(SLICE_BUFFER);
 
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
-  logic [COUNT_W-1:0]   count;
-  logic [COUNT_W-1:0]   count_after_pop;
-  logic [COUNT_W-1:0]   count_next;
+  logic [SLICE_BUFFER-1:0] occupied;
+  logic [SLICE_BUFFER-1:0] occupied_after_pop;
+  logic [SLICE_BUFFER-1:0] occupied_next;
   logic                 ring_empty;
   logic                 head_open;
   logic                 ring_read;
@@ -35,15 +33,16 @@ module rxa_part_slice_buffer
   logic                 head_load;
 
   // Occupancy, with the late push applied last
-  assign empty           = (count == '0);
-  assign ring_empty      = (count <= COUNT_W'(1));
-  assign head_open       = empty | pop;
-  assign ring_read       = head_open & ~ring_empty;
-  assign ring_write      = push & ~(head_open & ring_empty);
-  assign head_load       = ring_read | (push & head_open);
-  assign count_after_pop = count - {{(COUNT_W-1){1'b0}}, pop};
-  assign count_next      = push ? count_after_pop + 1'b1 : count_after_pop;
-  assign empty_next      = ~push & (count_after_pop == '0);
+  // Bit n of the thermometer code is set while more than n slices are held.
+  assign empty              = ~occupied[0];
+  assign ring_empty         = ~occupied[1];
+  assign head_open          = empty | pop;
+  assign ring_read          = head_open & ~ring_empty;
+  assign ring_write         = push & ~(head_open & ring_empty);
+  assign head_load          = ring_read | (push & head_open);
+  assign occupied_after_pop = pop  ? {1'b0, occupied[SLICE_BUFFER-1:1]} : occupied;
+  assign occupied_next      = push ? {occupied_after_pop[SLICE_BUFFER-2:0], 1'b1} : occupied_after_pop;
+  assign empty_next         = ~push & ~occupied_after_pop[0];
 
   // Ring entries
   // The entry at the write pointer takes every push, because it is free when
@@ -89,7 +88,7 @@ module rxa_part_slice_buffer
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
+      occupied      <= '0;
     end else begin
       if (ring_write) begin
         write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
@@ -97,14 +96,14 @@ module rxa_part_slice_buffer
       if (ring_read) begin
         read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
       end
-      count <= count_next;
+      occupied <= occupied_next;
     end
   end
 
   // Occupancy checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && !pop && count == FULL));
+      assert (!(push && !pop && occupied[SLICE_BUFFER-1]));
       assert (!(pop && empty));
     end
   end
