@@ -28,6 +28,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # ----------------------------------------------------------------------------
 export PARTITION_UTILIZATION = 52
 export PARTITION_ROWS        = 220
+# Even macro columns placed better than columns packed to the west: at
+# global placement a pitch of 20% gave -50 ps and 25% gave -23 ps.
 export FIELD_COLUMN_PITCH    = 25
 export PRE_FLOORPLAN_TCL     = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/pins.tcl

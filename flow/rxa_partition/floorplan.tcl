@@ -16,9 +16,8 @@ set core_ury [expr {double([$core yMax]) / $micron}]
 # Macro m holds lanes 4m to 4m+3. Macros 2c and 2c+1 stand in column c, one
 # on the core's south edge and one on its north edge, with their pins facing
 # east into the strip that holds lanes 8c to 8c+7. Column c starts at c
-# times FIELD_COLUMN_PITCH percent of the core width, so the strip east of
-# the last column, which also holds the shared logic beside the signal pins,
-# is the widest.
+# times FIELD_COLUMN_PITCH percent of the core width, and the strip east of
+# the last column also holds the shared logic beside the signal pins.
 set field_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {

@@ -1,0 +1,83 @@
+# ============================================================================
+# tile.mk : tile targets from partition views to placement
+# ============================================================================
+# Included by the Makefile, or run alone as 'make -f flow/rxa_tile/tile.mk'.
+
+TILE_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+SIGNOFF    ?= signoff
+DONT_USE   ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
+TILE_CORES ?= 6
+
+# ----------------------------------------------------------------------------
+# Locations
+# ----------------------------------------------------------------------------
+TILE_WORK     ?= $(TILE_PROJECT)/build/flow_tile
+TILE_VIEWS    ?= $(TILE_WORK)/views
+TILE_RESULT   ?= $(TILE_WORK)/results/asap7/rxa_tile/base
+TILE_REPORT   ?= $(TILE_WORK)/reports/asap7/rxa_tile/base
+TILE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
+
+# The views rest on the partition as placed by its own flow. They are
+# estimates until that flow gives a routed database.
+PARTITION_PLACED ?= $(TILE_PROJECT)/build/flow/rxa_partition/results/asap7/rxa_partition/base/3_3_place_gp.odb
+
+TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TILE_CORES) \
+              "DONT_USE_CELLS=$(DONT_USE)" PROJECT_DIR=$(TILE_PROJECT)
+
+TILE_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
+              WORK_HOME=$(TILE_WORK) PARTITION_VIEWS=$(TILE_VIEWS) $(TILE_FLAGS)
+
+VIEW_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
+              WORK_HOME=$(TILE_WORK)/partition_views
+
+.PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed tile-clean-place
+
+# ----------------------------------------------------------------------------
+# Partition views
+# ----------------------------------------------------------------------------
+tile-views: $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib $(TILE_VIEWS)/rxa_partition_fast.lib
+
+$(TILE_VIEWS)/rxa_partition_placed.odb: $(PARTITION_PLACED)
+	mkdir -p $(TILE_VIEWS)
+	cp $< $@
+
+$(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib &: $(TILE_VIEWS)/rxa_partition_placed.odb $(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc
+	rm -f $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib
+	$(VIEW_FLOW) run CORNER=WC RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/partition_views.tcl \
+	  RUN_LOG_NAME_STEM=views_slow VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=slow \
+	  VIEW_SDC=$(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc VIEW_LEF=$(TILE_VIEWS)/rxa_partition.lef
+	test -s $(TILE_VIEWS)/rxa_partition.lef && test -s $(TILE_VIEWS)/rxa_partition_slow.lib
+
+$(TILE_VIEWS)/rxa_partition_fast.lib: $(TILE_VIEWS)/rxa_partition_placed.odb $(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc
+	rm -f $@
+	$(VIEW_FLOW) run CORNER=BC RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/partition_views.tcl \
+	  RUN_LOG_NAME_STEM=views_fast VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=fast \
+	  VIEW_SDC=$(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc VIEW_LEF=
+	test -s $@
+
+# ----------------------------------------------------------------------------
+# Synthesis, floorplan and placement
+# ----------------------------------------------------------------------------
+# ORFS does not count its hooks as prerequisites, so a change to one of the
+# floorplan scripts removes the first floorplan database, and every stage
+# after it is then rebuilt. Each stage's database stays in TILE_RESULT.
+TILE_FLOORPLAN_SCRIPTS = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/config.mk rxa_tile/outline.tcl \
+                           rxa_tile/pins.tcl rxa_tile/floorplan.tcl lib/reserve_tracks.tcl lib/scan_replace.tcl)
+TILE_PLACE_SCRIPTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl lib/padding.tcl)
+
+$(TILE_WORK)/floorplan.stamp: $(TILE_FLOORPLAN_SCRIPTS) | tile-views
+	rm -f $(TILE_RESULT)/2_1_floorplan.odb
+	touch $@
+
+$(TILE_WORK)/place.stamp: $(TILE_PLACE_SCRIPTS)
+	rm -f $(TILE_RESULT)/3_3_place_gp.odb
+	touch $@
+
+tile-floorplan: tile-views $(TILE_WORK)/floorplan.stamp
+	$(TILE_FLOW) $(TILE_RESULT)/2_floorplan.odb
+
+tile-place: tile-floorplan $(TILE_WORK)/place.stamp
+	$(TILE_FLOW) $(TILE_RESULT)/3_3_place_gp.odb
