@@ -294,8 +294,12 @@ the temperature of its position.
 
 Each partition has one trial source of eleven 32-bit xorshift generators
 X_0 to X_10. The state of X_j is loaded at the start of a run from the
-partition's seed register S as S xor C_j, with C_j = (j + 1) x 0x9E3779B9
-modulo 2^32. A state that would be zero is loaded as 0x9E3779B9 instead.
+partition's seed register S as (S rotated left by 3j bits) xor C_j, with
+C_j = (j + 1) x 0x9E3779B9 modulo 2^32. A state that would be zero is loaded
+as 0x9E3779B9 instead. The rotation matters because the generator step is
+linear: with S xor C_j alone, X_0 xor X_j would not depend on the seed, and
+each priority bit would be a fixed function of the slot, the lane and the
+sign.
 
 One step of a generator is
 

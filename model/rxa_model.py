@@ -148,9 +148,12 @@ def xorshift32(state):
 def trial_seeds(seed):
     """Initial states X_0..X_10 of a partition's trial source."""
     states = []
+    seed &= MASK32
     for index in range(GENERATORS):
         constant = ((index + 1) * GOLDEN) & MASK32
-        state = (seed ^ constant) & MASK32
+        shift = 3 * index
+        rotated = ((seed << shift) | (seed >> (32 - shift))) & MASK32
+        state = rotated ^ constant
         states.append(state if state else GOLDEN)
     return states
 

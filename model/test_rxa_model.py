@@ -164,14 +164,24 @@ class TrialSourceTest(unittest.TestCase):
     def test_seeding(self):
         states = trial_seeds(0x12345678)
         self.assertEqual(states[0], 0x8C032FC1)
-        self.assertEqual(trial_seeds(0x3C6EF372)[1], GOLDEN)
-        self.assertEqual(trial_seeds(0x3C6EF372)[0], 0x3C6EF372 ^ GOLDEN)
-        self.assertEqual(trial_seeds(0xCC623AF3)[10], GOLDEN)
+        # Seeds whose rotation equals a generator's constant load GOLDEN there.
+        self.assertEqual(trial_seeds(0x478DDE6E)[1], GOLDEN)
+        self.assertEqual(trial_seeds(0x478DDE6E)[0], 0x478DDE6E ^ GOLDEN)
+        self.assertEqual(trial_seeds(0x3188EBCF)[10], GOLDEN)
+
+    def test_priority_depends_on_seed(self):
+        # With a linear step, an unrotated seed made every priority bit the
+        # sign bit xor a constant; across seeds that relation must vary.
+        relations = set()
+        for seed in scattered_seeds()[:8]:
+            states = first_draws(seed, 1)[0]
+            relations.add(tuple(states[0] ^ states[bit + 1] for bit in range(10)))
+        self.assertEqual(len(relations), 8)
 
     def test_first_draw(self):
         expected = [
-            0x512117A2, 0xA235DD89, 0xF74E8251, 0x440CC9DF, 0xDBF86F65, 0xEEEAF64E,
-            0xF9939896, 0x887EE152, 0x074CC5BB, 0xB797AC07, 0xEC92A376,
+            0x512117A2, 0xA32081CB, 0xFEF97C22, 0x08D986E2, 0xBC3C8ACF, 0xD1F1C77D,
+            0x0001ADAB, 0x4591547C, 0x696630EA, 0xC7B65A2A, 0x6CB5AEBB,
         ]
         self.assertEqual(first_draws(0x0BADF00D, 1)[0], expected)
 

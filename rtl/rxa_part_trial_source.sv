@@ -32,13 +32,18 @@ module rxa_part_trial_source
 
   for (genvar index = 0; index < GENERATORS; index++) begin : g_generator
     localparam logic [31:0] OFFSET = GOLDEN * (index + 1);
+    localparam int          ROTATE = 3 * index;
 
+    logic [31:0] rotated;
     logic [31:0] seeded;
     logic [31:0] source;
     logic [31:0] stepped;
     logic [31:0] value_q;
 
-    assign seeded = seed ^ OFFSET;
+    // Each generator sees the seed rotated by its own amount, so the
+    // priority bits do not follow the sign bit whatever the seed.
+    assign rotated = (seed << ROTATE) | (seed >> (32 - ROTATE));
+    assign seeded  = rotated ^ OFFSET;
     assign source = !load            ? value_q
                   : (seeded == '0)   ? GOLDEN
                   :                    seeded;
