@@ -285,10 +285,12 @@ Port                         Dir   Width Function
 ============================ ===== ===== ===============================================
 
 A field access at ``mem_addr`` = {r, g, p} reaches field macros 2p and 2p+1 at
-address {r, g}, the lower macro on bits 63:0. The replica registers at
-``mem_addr`` = {r, 00000, n} are the energy (n = 0, bits 23:0), the step count
-(n = 1, bits 23:0) and the current temperature (n = 2, bits 13:0, read only).
-A write to the energy of replica r clears its pending flip.
+address {r, g}, the lower macro on bits 63:0. The replica registers of
+replica r are at ``mem_addr`` bits 7:5 = r, with bits 1:0 = n selecting the
+energy (n = 0, bits 23:0), the step count (n = 1, bits 23:0) or the current
+temperature (n = 2, bits 13:0, read only). Bits 4:2 are ignored and n = 3
+reads zero. A write to the energy of replica r clears its pending flip. An
+access on ``mem_*`` while ``ctl_busy`` is high is ignored.
 
 A temperature set arrives as eight ``xchg_temp_valid`` beats, one for each
 local replica, with ``xchg_temp_last`` on the eighth. While the partition is

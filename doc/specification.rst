@@ -172,10 +172,11 @@ Slots of a replica whose pending flip is empty need no slice and make no
 request.
 
 The partition issues at most one request per cycle, in slot order, with an
-issue pointer that runs ahead of the pipeline. The pointer may be at most 7
-slots ahead of the last slot that completed its S stage, which is the earliest
-point at which the decision for a group 0 slot is known, and it may hold at
-most 8 requests in flight or slices buffered (the slice buffer has 8 entries).
+issue pointer that runs ahead of the pipeline. The request for a slot is
+issued no earlier than the cycle after the slot 8 places before it completes
+its S stage, because the decision for a group 0 slot is known only then. The
+pointer therefore holds at most 7 requests in flight or slices buffered, and
+the slice buffer has 8 entries.
 The top keeps a request queue of 8 entries for each partition, which therefore
 never overflows.
 
@@ -486,7 +487,20 @@ and the loop without contention takes 4, so 2 cycles are spare. The selection
 tree and the update stage each take one cycle. Adding a cycle to either would
 take one of the spare cycles, and adding two would stall every flip.
 
-10.3 Memories
+10.3 Partition port budgets
+---------------------------
+
+Every partition port is registered on both sides of the boundary, so each
+path across it shares one cycle between the partition, the wire across the
+channel and the top. The partition takes 350 ps of the cycle at its outputs
+and 300 ps at its inputs. The top therefore sees an output delay of 587 ps on
+the partition's inputs and an input delay of 637 ps on its outputs, which
+leaves it about 250 ps for a wire of up to 300 um and its own register. The
+field read data (``mem_rdata``) leaves the macros through two selection
+levels and takes 500 ps, which the top can afford because loads and readouts
+are not on the row loop.
+
+10.4 Memories
 -------------
 
 The memories are listed below. Both macros have only a typical timing view,
