@@ -46,7 +46,16 @@ partition-synth:
 	$(PYTHON) scripts/count_cells.py $(PARTITION_RESULTS)/1_2_yosys.v --limit 44000 \
 	  > $(PARTITION_REPORTS)/cells.txt; status=$$?; cat $(PARTITION_REPORTS)/cells.txt; exit $$status
 
-partition-floorplan: partition-synth
+# ORFS tracks sources but not the project's hooks, so a changed hook or
+# setting clears the floorplan and placement stages.
+PARTITION_HOOKS = $(wildcard flow/rxa_partition/*.tcl flow/rxa_partition/*.mk flow/lib/*.tcl flow/common.mk)
+
+$(PARTITION_RESULTS)/hooks.stamp: $(PARTITION_HOOKS)
+	mkdir -p $(PARTITION_RESULTS)
+	rm -f $(PARTITION_RESULTS)/2_*.odb $(PARTITION_RESULTS)/3_*.odb
+	touch $@
+
+partition-floorplan: partition-synth $(PARTITION_RESULTS)/hooks.stamp
 	$(PARTITION_ORFS) floorplan
 
 partition-gp: partition-floorplan

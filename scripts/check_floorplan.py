@@ -75,8 +75,6 @@ def check(data, target):
     for macro in macros:
         if macro["orient"] not in target["macro_orient"]:
             failures.append(f"macro {macro['name']} in {macro['orient']}")
-    if not data["blockages"]:
-        failures.append("no keep-out between the macro pairs")
 
     # Scan
     chains = data["chains"]

@@ -36,7 +36,9 @@ export FOOTPRINT_TCL         = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO      = 1.0 1.0
 export MACRO_ROWS_HALO_X     = 0.5
-export MACRO_ROWS_HALO_Y     = 0.54
+# The rows in the 3.3 um between the two macros of a column are cut, since
+# such short rows would trap cells away from their lanes.
+export MACRO_ROWS_HALO_Y     = 1.7
 export PDN_TCL               = $(BLOCK_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER     = M6
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan.tcl : partition macros, keep-outs and scan swap
+# floorplan.tcl : partition field macros and scan swap
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -49,18 +49,6 @@ foreach entry $field_macros {
   set x [expr {round($x / 0.054) * 0.054}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
   incr macro_index
-}
-
-# ----------------------------------------------------------------------------
-# Keep-outs
-# ----------------------------------------------------------------------------
-# The gap between the two macros of a column is too short for useful rows
-# and would trap cells away from their lanes.
-foreach {south north} [lmap entry $field_macros {lindex $entry 1}] {
-  set box_south [$south getBBox]
-  set box_north [$north getBBox]
-  odb::dbBlockage_create $block [$box_south xMin] [$box_south yMax] \
-    [$box_north xMax] [$box_north yMin]
 }
 
 # ----------------------------------------------------------------------------

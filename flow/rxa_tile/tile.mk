@@ -33,7 +33,7 @@ TILE_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
 VIEW_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views
 
-.PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed tile-clean-place
+.PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -81,3 +81,24 @@ tile-floorplan: tile-views $(TILE_WORK)/floorplan.stamp
 
 tile-place: tile-floorplan $(TILE_WORK)/place.stamp
 	$(TILE_FLOW) $(TILE_RESULT)/3_3_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Placed-design checks, picture and early sign-off
+# ----------------------------------------------------------------------------
+tile-check:
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/check_placed.tcl RUN_LOG_NAME_STEM=check_placed \
+	  CHECK_ODB=$(TILE_RESULT)/3_3_place_gp.odb \
+	  CHECK_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
+	  CHECK_JSON=$(TILE_REPORT)/placed.json \
+	  CHECK_TIMING=$(TILE_REPORT)/placed_timing.txt
+
+tile-image:
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/save_layout.tcl RUN_LOG_NAME_STEM=save_layout \
+	  IMAGE_ODB=$(TILE_RESULT)/3_3_place_gp.odb IMAGE_DEF=$(TILE_REPORT)/placed.def
+	klayout -zz -r $(TILE_PROJECT)/flow/lib/save_layout.py -rd layout_def=$(TILE_REPORT)/placed.def \
+	  -rd lefs="$(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rxa_partition.lef" \
+	  -rd png=$(TILE_WORK)/placed.png
+
+tile-early-placed:
+	cd $(TILE_PROJECT) && $(SIGNOFF) run -j $(TILE_CORES) signoff/rxa_tile.toml \
+	  --early $(TILE_RESULT)/3_3_place_gp.odb --out $(TILE_WORK)/early
