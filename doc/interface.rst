@@ -243,7 +243,9 @@ first stream beat after a core reset         taken as a header
 The partition's ports are listed below. Its reset is the core reset after the
 top's synchroniser, so it acts synchronously. Every output is driven from a
 register or through one level of selection from registers, and every input
-is registered on entry, except the test ports.
+is registered on entry, except the test ports, ``core_rst_n`` (the
+synchronous reset of the partition's flip-flops) and ``row_slice_valid``,
+which steers the slice buffer's occupancy through a few gates.
 
 ============================ ===== ===== ===============================================
 Port                         Dir   Width Function

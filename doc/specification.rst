@@ -493,12 +493,12 @@ take one of the spare cycles, and adding two would stall every flip.
 Every partition port is registered on both sides of the boundary, so each
 path across it shares one cycle between the partition, the wire across the
 channel and the top. The partition takes 350 ps of the cycle at its outputs
-and 300 ps at its inputs. The top therefore sees an output delay of 587 ps on
-the partition's inputs and an input delay of 637 ps on its outputs, which
-leaves it about 250 ps for a wire of up to 300 um and its own register. The
-field read data (``mem_rdata``) leaves the macros through two selection
-levels and takes 500 ps, which the top can afford because loads and readouts
-are not on the row loop.
+and 300 ps at its inputs, so its own constraints carry an output delay of
+587 ps and an input delay of 637 ps. The top then has 587 ps from a partition
+output to its own register and 637 ps from its register to a partition input,
+wire included. The field read data (``mem_rdata`` and ``mem_rvalid``) leaves
+the macros through two selection levels and takes 500 ps, which the top can
+afford because loads and readouts are not on the row loop.
 
 10.4 Memories
 -------------

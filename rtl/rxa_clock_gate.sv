@@ -15,7 +15,7 @@ module rxa_clock_gate (
 
   assign open = enable | reset;
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (open),
     .SE   (test_mode),
