@@ -1,0 +1,39 @@
+================
+MAREEBA-RXA Runs
+================
+
+1. Run table
+============
+
+The runs that decided something are listed below, newest last. Timing is at
+SS with 5% OCV, 30 ps setup uncertainty, ideal clocks before the clock tree,
+scan flip-flops and clock gates in. Hold, overflow and DRC count wait for the
+clock tree and routing. Area is the standard-cell area without macros.
+
+=== ========= ========== ============== ========= ========== ==== ======== === ========
+Run Commit    Level      Stage          WNS (ps)  TNS (ns)   Hold Overflow DRC Area um2
+=== ========= ========== ============== ========= ========== ==== ======== === ========
+P1  n/r       partition  global place   -231      n/a        n/a  n/a      n/a 4,173
+P2  n/r       partition  global place   -163      -63.6      n/a  n/a      n/a n/a
+P3  n/r       partition  global place   -137      -23.1      n/a  n/a      n/a n/a
+P4  n/r       partition  global place   -22.7     -1.41      n/a  n/a      n/a n/a
+P5  n/r       partition  global place   -49.6     -11.2      n/a  n/a      n/a n/a
+P6  4248609   partition  global place   -17.6     -1.36      n/a  n/a      n/a 3,378
+=== ========= ========== ============== ========= ========== ==== ======== === ========
+
+Runs P1 to P5 were taken while the partition's RTL was still changing
+between them, so their figures are approximate and their commits were not
+recorded (n/r). Areas marked n/a were not recorded.
+
+2. Records
+==========
+
+The records are in this folder, one per decision.
+
+================================ ===============================================
+Record                           Decision
+================================ ===============================================
+partition_trial_placement.rst    RTL restructured for the update and selection
+                                 stages; area script for ABC; macro columns kept
+                                 evenly spaced
+================================ ===============================================
