@@ -11,6 +11,7 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 import rxa_model as model  # noqa: E402
+import rxa_row_loop as row_loop  # noqa: E402
 
 CASES = os.path.join(HERE, "cases")
 
@@ -84,6 +85,7 @@ class Bench:
         self.name = name
         self.rng = random.Random(seed)
         self.tile = model.Tile()
+        self.loop = row_loop.RowLoop()
         self.lines = []
         self.running = False
 
@@ -333,6 +335,23 @@ class Bench:
         self.wait_run()
         self.finish_run(tag, check_map)
 
+    def run_counted(self, tag):
+        """As run(), with STALL_CYCLES and RUN_CYCLES from the row loop model.
+
+        The arbiter keeps its pointers from run to run, so every run since
+        the last core reset must have gone through here.
+        """
+        self.label("%s start" % tag)
+        self.clear_irq()
+        self.start()
+        counters = row_loop.predict(self.tile, self.loop)
+        self.wait_run()
+        self.finish_run(tag)
+        self.label("%s counters" % tag)
+        self.read(model.REG_STALL_CYCLES, counters["stall_sum"])
+        self.read(model.REG_RUN_CYCLES, counters["run_cycles"])
+        return counters
+
     def finish_run(self, tag, check_map=True):
         self.label("%s end" % tag)
         self.status()
@@ -429,6 +448,163 @@ def seeds_of(rng, equal=False):
         seed = rng.randrange(1 << 32)
         return [seed] * model.PARTITIONS
     return [rng.randrange(1 << 32) for _ in range(model.PARTITIONS)]
+
+
+# =============================================================================
+# Directed selection cases
+# =============================================================================
+
+# Each field word of four lanes is split into two locked pairs, by one of
+# three pairings chosen from the group and the word.
+PAIRINGS = (((0, 1), (2, 3)), ((0, 2), (1, 3)), ((0, 3), (1, 2)))
+LOCK     = -2
+
+
+def word_pairs(group, word):
+    return PAIRINGS[(group + word) % len(PAIRINGS)]
+
+
+def lock_problem():
+    """Couplings of -2 between the two spins of every locked pair, else 0."""
+    couplings = [[0] * model.SPINS for _ in range(model.SPINS)]
+    for group in range(model.GROUPS):
+        for word in range(model.LANES // 4):
+            for low, high in word_pairs(group, word):
+                first = model.LANES * group + 4 * word
+                couplings[first + low][first + high] = LOCK
+                couplings[first + high][first + low] = LOCK
+    return couplings
+
+
+def slot_priorities(seed, slots):
+    """Priorities of the 32 lanes in every trial slot of a partition."""
+    states = model.trial_seeds(seed)
+    table = []
+    for _ in range(slots):
+        states = [model.xorshift32(state) for state in states]
+        priorities = [0] * model.LANES
+        for bit in range(model.PRIORITY_W):
+            plane = states[bit + 1]
+            while plane:
+                lane = (plane & -plane).bit_length() - 1
+                priorities[lane] |= 1 << bit
+                plane &= plane - 1
+        table.append(priorities)
+    return table
+
+
+class SelectionPlan:
+    """Candidate spins of one replica, chosen step by step at T = 0.
+
+    A chosen spin is a candidate from the start of the run until it flips,
+    so it must lose every earlier step. A blocker is the best such spin of
+    its step. At an event step the only candidates of the group are a locked
+    pair with priorities 2a (lower lane) and 2a + 1 (upper lane), so a
+    first-level compare that loses bit 0 flips the lower lane. Whichever of
+    the pair flips moves the other's field past zero, so the two outcomes
+    never meet again.
+    """
+
+    def __init__(self, table, replica):
+        self.table = table
+        self.replica = replica
+        self.alive = [True] * model.SPINS
+        self.chosen = set()
+        self.closed_groups = set()
+        self.flips = []
+        self.events = []
+
+    def priority(self, step, spin):
+        slot = model.FRAME_SLOTS * step + model.PART_REPLICAS * (spin // model.LANES) + self.replica
+        return self.table[slot][spin % model.LANES]
+
+    def free(self, spin):
+        return self.alive[spin] and spin not in self.chosen and spin // model.LANES not in self.closed_groups
+
+    def event(self, step, wanted):
+        best = None
+        for group in range(model.GROUPS):
+            if group in self.closed_groups:
+                continue
+            for word in range(model.LANES // 4):
+                for low, high in word_pairs(group, word):
+                    position = (word, low, high)
+                    spins = (model.LANES * group + 4 * word + low, model.LANES * group + 4 * word + high)
+                    if position not in wanted or not all(self.free(spin) for spin in spins):
+                        continue
+                    lower = self.priority(step, spins[0])
+                    if lower % 2 or self.priority(step, spins[1]) != lower + 1:
+                        continue
+                    if best is None or lower > best[0]:
+                        best = (lower, spins, position)
+        return best
+
+    def step(self, step, wanted):
+        """Plans one step; returns the word position of its event, or None."""
+        found = self.event(step, wanted)
+        position = None
+        if found:
+            # The lower lane's priority bounds later spins, since a faulty
+            # compare would flip that lane.
+            bound, spins, position = found
+            self.chosen.update(spins)
+            self.closed_groups.add(spins[0] // model.LANES)
+            self.flips.append(spins[1])
+            self.events.append((step, spins))
+        else:
+            best = None
+            for spin in range(model.SPINS):
+                if self.free(spin) and (best is None or self.priority(step, spin) > best[0]):
+                    best = (self.priority(step, spin), spin)
+            if best is None:
+                bound = -1
+                self.flips.append(None)
+            else:
+                bound = best[0]
+                self.chosen.add(best[1])
+                self.flips.append(best[1])
+
+        for spin in range(model.SPINS):
+            if self.alive[spin] and spin not in self.chosen and self.priority(step, spin) >= bound:
+                self.alive[spin] = False
+        return position
+
+
+def plan_partition(seed, steps, wanted):
+    """Plans of the eight replicas of a partition, and the positions covered."""
+    table = slot_priorities(seed, model.FRAME_SLOTS * steps)
+    plans = [SelectionPlan(table, replica) for replica in range(model.PART_REPLICAS)]
+    wanted = set(wanted)
+    covered = []
+    for step in range(steps):
+        for plan in plans:
+            position = plan.step(step, wanted)
+            if position is not None:
+                wanted.discard(position)
+                covered.append(position)
+    return plans, covered
+
+
+def plan_state(rng, plan):
+    """Spins, fields and energy that make the planned spins the candidates.
+
+    A locked pair starts with equal spins and fields of 1 to 3 on the
+    candidate side, so the flip of either moves the other's by 4 past zero.
+    Every other field is at least 100 from zero, and no coupling but the
+    locks is set.
+    """
+    spins = random_spins(rng)
+    fields = [spins[spin] * rng.randint(100, 8000) for spin in range(model.SPINS)]
+    for spin in plan.chosen:
+        fields[spin] = -spins[spin] * rng.randint(100, 8000)
+    for _, (low, high) in plan.events:
+        spins[high] = spins[low]
+        for spin in (low, high):
+            fields[spin] = rng.randint(1, 3) * (-1 if spins[spin] > 0 else 1)
+            if spins[spin] < 0:
+                fields[spin] -= 1
+    energy = rng.randrange(-(1 << 20), 1 << 20)
+    return spins, fields, energy
 
 
 # =============================================================================
@@ -550,15 +726,15 @@ def test_onestep():
     bench.program(1, 0, rng.randrange(1 << 32), seeds_of(rng), ladder_t, ladder_b, permutation(rng))
     bench.load_rows(problem[0])
     bench.load_replicas(problem, random_states(rng))
-    bench.run("one")
+    bench.run_counted("one")
     bench.read_all("one")
 
     bench.load_replicas(problem, random_states(rng))
-    bench.run("two")
+    bench.run_counted("two")
     bench.read_all("two")
 
     bench.write(model.REG_STEPS, 0)
-    bench.run("zero")
+    bench.run_counted("zero")
     for q in (0, 13, 31):
         bench.read_replica(q)
 
@@ -1030,6 +1206,90 @@ def test_errors():
     return bench
 
 
+def test_conflicts():
+    """Bank conflicts among all four partitions, cycle counters exact."""
+    bench = Bench("conflicts", 1010)
+    rng = bench.rng
+    problem = random_problem(rng)
+    bench.prologue()
+    ladder_b = [rng.randrange(1 << 16) for _ in range(model.POSITIONS)]
+    bench.program(16, 0, rng.randrange(1 << 32), seeds_of(rng), [HOT] * model.POSITIONS,
+                  ladder_b, permutation(rng))
+    bench.load_rows(problem[0])
+    bench.load_replicas(problem, random_states(rng))
+    bench.run_counted("conflicts")
+    bench.read_all("conflicts")
+
+    # Partitions 0 and 1 merge their rows, and 2 and 3 draw their own
+    mirrored = mirrored_states(rng)
+    own = random_states(rng)
+    bench.load_replicas(problem, mirrored[:16] + own[16:])
+    pair_seed = rng.randrange(1 << 32)
+    for part, seed in enumerate((pair_seed, pair_seed, rng.randrange(1 << 32), rng.randrange(1 << 32))):
+        bench.write(model.REG_SEED + 4 * part, seed)
+    bench.write(model.REG_STEPS, 9)
+    bench.run_counted("half merged")
+    bench.read_all("half merged")
+    return bench
+
+
+SELECTION_STEPS = 32
+# Partition seeds of each run, found by search so that the runs together
+# cover every word position in every partition
+SELECTION_SEEDS = (
+    (0xF6FA5DB8, 0x8743FEB6, 0xD7185DDA, 0x164F1513),
+    (0x1E34B3F1, 0x35F11AF2, 0x12CA3F70, 0xDDD4A054),
+    (0xF6724BA0, 0x47BC7548, 0xB372C56B, 0x13446DF8),
+    (0xAF65B9A4, 0xA3B00043, 0x99EDD4D1, 0x53B3B0FF),
+    (0xB6125E0C, 0x080F73BB, 0xAF3AEAA3, 0xE8F37D7E),
+    (0xB7B8B1A0, 0x8CE09658, 0x3372969F, 0x9AF034B9),
+    (0xEC652B9E, 0x05D54CB2, 0xDB54E659, 0xBA00EB1B),
+    (0x1B2E2CD7, 0xFD846420, 0xB376B549, 0xE4A7C5B9),
+    (0x67DEF005, 0xA46B7F17, 0xB3852A64, 0xFEBF3621),
+    (0xF1FD7037, 0x6BB33FB5, 0xE5C551F8, 0xD112FDFD),
+    (0x1D76C09B, 0x9FCEB71A, 0x1FD3D299, 0xF3DFE313),
+)
+
+
+def test_selection():
+    """Two candidates of one word, priorities apart in bit 0, at every position."""
+    bench = Bench("selection", 1111)
+    rng = bench.rng
+    couplings = lock_problem()
+    bench.prologue()
+    ladder_b = [rng.randrange(1 << 16) for _ in range(model.POSITIONS)]
+    bench.program(SELECTION_STEPS, 0, rng.randrange(1 << 32), SELECTION_SEEDS[0],
+                  [0] * model.POSITIONS, ladder_b, identity())
+    bench.load_rows(couplings)
+
+    positions = {(word, low, high) for word in range(model.LANES // 4)
+                 for low in range(4) for high in range(low + 1, 4)}
+    wanted = [set(positions) for _ in range(model.PARTITIONS)]
+    for index, seeds in enumerate(SELECTION_SEEDS):
+        bench.label("selection %d load" % index)
+        all_plans = []
+        for part, seed in enumerate(seeds):
+            bench.write(model.REG_SEED + 4 * part, seed)
+            plans, covered = plan_partition(seed, SELECTION_STEPS, wanted[part])
+            wanted[part] -= set(covered)
+            all_plans.append(plans)
+            for replica, plan in enumerate(plans):
+                spins, fields, energy = plan_state(rng, plan)
+                q = model.PART_REPLICAS * part + replica
+                bench.packet(model.pack_write_replica(q, spins, fields, energy,
+                                                      rng.randrange(1 << 24)))
+
+        counters = bench.run_counted("selection %d" % index)
+        for part, plans in enumerate(all_plans):
+            for replica, plan in enumerate(plans):
+                decided = [frame[replica] for frame in counters["rows"][part]]
+                assert decided == plan.flips, (index, part, replica)
+        bench.read_all("selection %d" % index)
+
+    assert not any(wanted), "word positions left uncovered: %s" % wanted
+    return bench
+
+
 TESTS = (
     test_workload,
     test_random,
@@ -1040,6 +1300,8 @@ TESTS = (
     test_start,
     test_stop,
     test_errors,
+    test_conflicts,
+    test_selection,
 )
 
 
