@@ -76,7 +76,9 @@
       "+test=stop",
       "+test=errors",
       "+test=reset_core",
-      "+test=reset_fab"
+      "+test=reset_fab",
+      "+test=conflicts",
+      "+test=selection"
     ]
   },
   "spec": "doc/specification.rst",

@@ -345,8 +345,16 @@ the partition after the last one that bank served. A head that loses stays at
 the head, and the partition's later requests wait behind it, so every
 partition receives its slices in the order that it asked for them.
 
-Arbitration takes one cycle. Reads on different banks in one cycle are
-independent. Stimulus in which every cycle's heads either share one (row,
+A head's wait is the number of cycles that it has stood at the head
+without being served, counted up to 7. Each bank's round-robin pointer holds
+the partition that last won an arbitration on that bank (for a merged read,
+the winner), so after pointer p the order is p+1, p+2, p+3 and then p. A core
+reset sets every pointer to 0, and a run start leaves them as they are.
+
+Arbitration takes one cycle. A request driven in cycle c enters its queue at
+the end of c and can be served from cycle c+1, and a slice served in cycle c
+is used at the U stage in cycle c+3 at the earliest. Reads on different banks
+in one cycle are independent. Stimulus in which every cycle's heads either share one (row,
 slice) or lie on different banks never stalls.
 
 8. Control, load and readout
@@ -385,7 +393,10 @@ frames in steady state, with a = ``STAMP_STEP_A`` and b = ``STAMP_STEP_B``,
    trials per cycle = 8192 (b - a) / (STAMP_B - STAMP_A)
 
 since each step of the 32 replicas is 8192 trials, and the stall rate of a
-run is ``STALL_CYCLES`` / (4 ``RUN_CYCLES``).
+run is ``STALL_CYCLES`` / (4 ``RUN_CYCLES``). For a run without exchange and
+without a stop, ``RUN_CYCLES`` is 64 (N + 1) + 7 plus the stall cycles of the
+partition that finishes last, the 7 being 3 cycles before slot 0 reaches the
+U stage and 4 after the last slot leaves it.
 
 8.3 Load and readout
 --------------------
