@@ -5,10 +5,10 @@
 # Chains 24 to 27 take the core domain's flops and chain 28 the fabric's.
 # A flop's domain is the clock port that its clock net reaches through
 # buffers, inverters and clock gates. Within a domain the flops are cut into
-# vertical bands, west to east, one band a chain, and each chain runs north
-# along the west half of its band and back south along the east half, so it
-# starts and ends near the middle channel. SDFH has only QN, so the data
-# inverts at every stage.
+# bands of equal count from west to east, one band a chain. A chain snakes
+# north and south through stripes 3 um wide, so its links stay short and it
+# crosses the gap over the west partitions only once. SDFH has only QN, so
+# the data inverts at every stage.
 set block [ord::get_db_block]
 
 proc clock_port {net} {
@@ -36,7 +36,8 @@ proc clock_port {net} {
 # ----------------------------------------------------------------------------
 # Flops by domain
 # ----------------------------------------------------------------------------
-set domains {core_clk {24 25 26 27} fab_clk {28}}
+set domains      {core_clk {24 25 26 27} fab_clk {28}}
+set stripe_width [expr {3 * [$block getDbUnitsPerMicron]}]
 set flops [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -65,10 +66,13 @@ foreach {port chains} $domains {
   foreach chain $chains {
     set band  [lrange $members $first [expr {$first + $length - 1}]]
     set first [expr {$first + $length}]
-    set half  [expr {[llength $band] / 2}]
-    set west  [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
-    set east  [lsort -integer -decreasing -index 2 [lrange $band $half end]]
-    set order [concat $west $east]
+    set stripes {}
+    foreach entry $band {
+      lassign $entry inst x y
+      set stripe [expr {$x / $stripe_width}]
+      lappend stripes [list $inst $stripe [expr {$stripe % 2 ? -$y : $y}]]
+    }
+    set order [lsort -integer -index 1 [lsort -integer -index 2 $stripes]]
 
     # A chain must not end on a synchroniser's first stage, so such flops
     # lead their chain.
