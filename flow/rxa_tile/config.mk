@@ -45,23 +45,23 @@ endif
 # pair channels take the bank pins of both banks and one crossbar stage, and
 # each store edge strip the slice registers and arbiter outputs. The west
 # column makes the tile about 560 um long.
-export TILE_CHANNEL_ROWS  = 44
-export TILE_PAIR_CHANNEL  = 10.80
-export TILE_STORE_EDGE    = 8.64
-export TILE_COLUMN_WIDTH  = 32.40
-export TILE_CHANNEL_KEEPOUT ?= 1
+export TILE_CHANNEL_ROWS    = 44
+export TILE_PAIR_CHANNEL    = 10.80
+export TILE_STORE_EDGE      = 8.64
+export TILE_COLUMN_WIDTH    = 32.40
+export TILE_CHANNEL_KEEPOUT = 1
 
-export PRE_FLOORPLAN_TCL  = $(BLOCK_DIR)/outline.tcl
-export FOOTPRINT_TCL      = $(BLOCK_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
-export MACRO_PLACE_HALO   = 1.0 1.0
-export MACRO_ROWS_HALO_X  = 1.08
-export MACRO_ROWS_HALO_Y  = 0.54
-export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
-export MAX_ROUTING_LAYER  = M7
+export PRE_FLOORPLAN_TCL    = $(BLOCK_DIR)/outline.tcl
+export FOOTPRINT_TCL        = $(BLOCK_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(BLOCK_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO     = 1.0 1.0
+export MACRO_ROWS_HALO_X    = 1.08
+export MACRO_ROWS_HALO_Y    = 0.54
+export PDN_TCL              = $(BLOCK_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER    = M7
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl

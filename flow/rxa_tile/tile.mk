@@ -30,8 +30,10 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TILE_CORES)
 TILE_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
               WORK_HOME=$(TILE_WORK) PARTITION_VIEWS=$(TILE_VIEWS) $(TILE_FLAGS)
 
+# Each view is written with one corner loaded, so the partition's own list
+# of corners is cleared and CORNER picks the libraries.
 VIEW_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
-              WORK_HOME=$(TILE_WORK)/partition_views
+              WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
 .PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed
 
