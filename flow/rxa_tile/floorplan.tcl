@@ -106,16 +106,6 @@ foreach entry [concat $partitions $banks] {
 # ----------------------------------------------------------------------------
 # Keep-outs
 # ----------------------------------------------------------------------------
-# The back-to-back banks of neighbouring pairs leave no useful rows between
-# them, and a sliver there would trap cells away from their pair channel.
-for {set pair 0} {$pair < 3} {incr pair} {
-  set west [[lindex $banks [expr {2 * $pair + 1}] 1] getBBox]
-  set east [[lindex $banks [expr {2 * $pair + 2}] 1] getBBox]
-  if {[$east xMin] > [$west xMax]} {
-    odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]
-  }
-}
-
 # Every bus between the west column and the store crosses the west part of
 # the middle channel. Logic placed there took the tracks those buses need
 # and pushed their routes over the partitions, so global placement is kept
