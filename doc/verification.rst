@@ -1,0 +1,102 @@
+========================
+MAREEBA-RXA Verification
+========================
+
+1. Method
+=========
+
+The tile is verified at its ports by one self-checking testbench in
+SystemVerilog, run in Verilator. The testbench plays scripts that a generator
+writes from the project's reference model, so every expected beat, register
+value and counter comes from the model. The reference model has two parts: a
+step-level model of the whole tile, bit-exact for every state that a run
+leaves, and a cycle-level model of the row loop, which predicts the stall and
+run cycle counters of runs without exchange. The partition is tested where it
+stands, inside the tile.
+
+The bench's runs and the sign-off checks that use them are run by
+``signoff run signoff/rxa_tile.toml --only lock,design,bench,mutants``, which
+``make ci`` runs on every landing.
+
+2. Bench runs
+=============
+
+The runs are listed below. Each compares every replica's state, the position
+map and the counters that the model predicts, and ends with BENCH PASS.
+
+============= ==============================================================
+Run           Content
+============= ==============================================================
+workload      conflict-free sustained stimulus, every replica flipping every
+              step; prints ``FIGURE trials_per_cycle`` from the stamps
+random        random problem, states, seeds and ladder; prints
+              ``FIGURE stall_pct``
+exchange      exchange at M = 1 with two partitions that stall and two that
+              do not, so partitions drift apart; M = 2; a run whose last
+              exchange is suppressed because it would apply after the run
+onestep       one-step runs with readout, reload and a second run; an empty
+              run; a cold ladder with steps that flip nothing, whose stamps
+              give 64 cycles a step; exact stall and run cycle counts
+start         start in mid-load, in mid-readout, and in the cycles between a
+              read command and its first output beat
+stop          stop during a run, checked against the effective length read
+              back
+errors        AHB size, alignment and mapping errors, configuration writes
+              during a run, unknown opcodes, short and long packets
+reset_core    core reset in mid-packet on each stream and in mid-run with
+              flips pending, accesses in the first cycle after it ends
+reset_fab     fabric reset in mid-transfer and during a run, accesses in the
+              first cycle after it ends
+conflicts     heavy bank conflicts among all four partitions, with the stall
+              and run cycle counters checked exactly against the row loop
+              model
+selection     two candidates in one group whose priorities differ only in
+              bit 0, at every compare position of every partition
+============= ==============================================================
+
+3. Results
+==========
+
+The results below come from commit 123d0e7.
+
+======================== ==================== =========================
+Figure                   Measured             Bound
+======================== ==================== =========================
+trials per cycle         128.0                at least 128 (goal)
+stall rate, random run   16.7%                reported
+simulation time, 11 runs 14.3 s               under 40 s
+mutants caught, all      29 of 30 (96.7%)     at least 85%
+mutants caught, control  17 of 20 (85%)       at least 70%
+======================== ==================== =========================
+
+4. Surviving mutants
+====================
+
+Four mutants of the draw survive. None of them changes anything that the
+ports can show, for the reasons below, so no test can catch them.
+
+============================== ================================================
+Mutant                         Reason
+============================== ================================================
+arbiter, bit 0 of the          Two partitions that meet on one bank never share
+round-robin rank stuck at 1    a rank, so the stuck bit turns a strict compare
+                               into a non-strict one with the same result
+register decode, ``mapped``    The AHB slave answers every unmapped word with
+of the ladder and map blocks   ERROR itself and passes only mapped words to the
+stuck at 1                     core domain, where the decode is already high
+reset of the selection stage's A core reset lasts at least 8 fabric cycles,
+valid bit lost                 and the register reloads from the cleared update
+                               stage on every cycle of it
+reset of a pending temperature The register has no reset of its own, and every
+set's clock gate lost          temperature set rewrites all eight entries
+                               before the set is marked valid
+============================== ================================================
+
+5. Not yet run
+==============
+
+Coverage, gate-level simulation of the synthesised and final netlists, the
+four-state Icarus run after reset, and the scan shift simulation through every
+chain have not been run in CI yet. Cycle counts of runs with exchange or a
+stop are checked within brackets, not exactly, because the cycle-level model
+does not cover the exchange unit's latency.
