@@ -24,15 +24,15 @@ TILE_PLATFORM  = $(FLOW_HOME)/platforms/asap7
 # estimates until that flow gives a routed database.
 PARTITION_PLACED ?= $(TILE_PROJECT)/build/flow/rxa_partition/results/asap7/rxa_partition/base/3_3_place_gp.odb
 
-TILE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TILE_CORES) \
+TILE_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(TILE_CORES) \
               "DONT_USE_CELLS=$(DONT_USE)" PROJECT_DIR=$(TILE_PROJECT)
 
-TILE_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
+TILE_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
               WORK_HOME=$(TILE_WORK) PARTITION_VIEWS=$(TILE_VIEWS) $(TILE_FLAGS)
 
 # Each view is written with one corner loaded, so the partition's own list
 # of corners is cleared and CORNER picks the libraries.
-VIEW_FLOW = $(TILE_ORFS) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
+VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
 .PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed
