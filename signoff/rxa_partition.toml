@@ -4,10 +4,11 @@
 include = "signoff/rxa_partition.limits.toml"
 design  = "designs/rxa_partition.json"
 
+# Written by 'make partition-views' from the ECO stage's final database.
 [files]
-synth = "build/flow/rxa_partition/results/asap7/rxa_partition/base/1_2_yosys.v"
-odb   = "build/flow/rxa_partition/results/asap7/rxa_partition/base/6_final.odb"
-gds   = "build/flow/rxa_partition/results/asap7/rxa_partition/base/6_final.gds"
+synth = "build/flow_part/views/rxa_partition_synth.v"
+odb   = "build/flow_part/views/rxa_partition.odb"
+gds   = "build/flow_part/views/rxa_partition.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -27,13 +28,20 @@ sdc  = ["flow/sdc/rxa_partition_shift.sdc"]
 # partition keeps 350 ps at its outputs and 300 ps at its inputs, so the top
 # sees the rest as the partition's output and input delays. Field memory
 # read data leaves the macros through two selection levels and keeps 500 ps.
+# The reset feeds every clock gate enable, whose clock comes early, and
+# keeps 600 ps.
 [[timing.port]]
 name      = ["mem_rvalid", "mem_rdata*"]
 modes     = ["func"]
 output_ns = [0.0, 0.437]
 
 [[timing.port]]
-name      = ["row_*", "mem_*", "xchg_*", "ctl_*", "core_rst_n"]
+name     = ["core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 0.337]
+
+[[timing.port]]
+name      = ["row_*", "mem_*", "xchg_*", "ctl_*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.637]
 output_ns = [0.0, 0.587]
