@@ -49,7 +49,6 @@ export TILE_CHANNEL_ROWS    = 44
 export TILE_PAIR_CHANNEL    = 10.80
 export TILE_STORE_EDGE      = 8.64
 export TILE_COLUMN_WIDTH    = 32.40
-export TILE_CHANNEL_KEEPOUT = 1
 
 export PRE_FLOORPLAN_TCL    = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL        = $(BLOCK_DIR)/pins.tcl

@@ -104,20 +104,6 @@ foreach entry [concat $partitions $banks] {
 }
 
 # ----------------------------------------------------------------------------
-# Keep-outs
-# ----------------------------------------------------------------------------
-# Every bus between the west column and the store crosses the west part of
-# the middle channel. Logic placed there took the tracks those buses need
-# and pushed their routes over the partitions, so global placement is kept
-# out of it by a soft blockage, which still lets repair put buffers there.
-if {$::env(TILE_CHANNEL_KEEPOUT)} {
-  set channel_blockage [odb::dbBlockage_create $block \
-    [expr {round($west_x * $micron)}] [expr {round(($south_y + $partition_height) * $micron)}] \
-    [expr {round($store_x * $micron)}] [expr {round($north_y * $micron)}]]
-  $channel_blockage setSoft
-}
-
-# ----------------------------------------------------------------------------
 # Manufacturability rules and scan
 # ----------------------------------------------------------------------------
 source $::env(FLOW_LIB)/reserve_tracks.tcl
