@@ -35,9 +35,9 @@ model = ["tb/macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rxa_partition"
-lef  = "build/flow/rxa_partition/views/rxa_partition.lef"
-gds  = "build/flow/rxa_partition/results/asap7/rxa_partition/base/6_final.gds"
-lib  = { slow = "build/flow/rxa_partition/views/rxa_partition_slow.lib", typical = "build/flow/rxa_partition/views/rxa_partition_typical.lib", fast = "build/flow/rxa_partition/views/rxa_partition_fast.lib" }
+lef  = "build/flow_part/views/rxa_partition.lef"
+gds  = "build/flow_part/views/rxa_partition.gds"
+lib  = { slow = "build/flow_part/views/rxa_partition_slow.lib", typical = "build/flow_part/views/rxa_partition_typical.lib", fast = "build/flow_part/views/rxa_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -105,10 +105,25 @@ set_output_delay {*}$fabric_outside -min 0    $ahb_outputs
 # ----------------------------------------------------------------------------
 # The chains carry no functional data. Their timing is checked in the shift
 # mode, so here they only get the shift budget and no functional check.
-set_input_delay  {*}$core_outside -max 3000 [get_ports scan_in*]
-set_input_delay  {*}$core_outside -min 0    [get_ports scan_in*]
-set_output_delay {*}$core_outside -max 3000 [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0    [get_ports scan_out*]
+# The last chain shifts on fab_clk and every other chain on core_clk.
+set fabric_chain [expr {[llength [get_ports scan_in*]] - 1}]
+set core_scan_inputs  {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < $fabric_chain} {incr chain} {
+  lappend core_scan_inputs  "scan_in\[$chain\]"
+  lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set fabric_scan_input  [get_ports "scan_in\[$fabric_chain\]"]
+set fabric_scan_output [get_ports "scan_out\[$fabric_chain\]"]
+
+set_input_delay  {*}$core_outside   -max 3000 [get_ports $core_scan_inputs]
+set_input_delay  {*}$core_outside   -min 0    [get_ports $core_scan_inputs]
+set_output_delay {*}$core_outside   -max 3000 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_outside   -min 0    [get_ports $core_scan_outputs]
+set_input_delay  {*}$fabric_outside -max 3000 $fabric_scan_input
+set_input_delay  {*}$fabric_outside -min 0    $fabric_scan_input
+set_output_delay {*}$fabric_outside -max 3000 $fabric_scan_output
+set_output_delay {*}$fabric_outside -min 0    $fabric_scan_output
 
 # Scan data is not used while scan_en is low.
 set_false_path -from [get_ports scan_in*]
