@@ -49,8 +49,8 @@ R8   A core reset at beat 3 of 8 left the         medium   Stream partners share
      decoder took as a header
 R9   A synchronous reset did not reach gated      medium   ``rxa_clock_gate`` ORs the domain's reset    ``reset_core`` aborts a run with
      flops, so flip table valid bits survived a           into its enable                              flips pending; four-state
-     reset and gated groups stayed unknown from                                                        Icarus run after reset (open)
-     power-up
+     reset and gated groups stayed unknown from                                                        Icarus run after reset
+     power-up                                                                                          (``tests/xcheck``)
 R10  The top could not meet an even split of the  high     Split of 0.6% to the partition and 1.4% to   ``ir`` of each level and the
      2% static drop limit (at least 1.7% for the          the top, grid sized from the first           project's sum of the two levels
      top's grid)                                          synthesis, fed at stated bump sites          (open)

@@ -37,7 +37,7 @@ header.
 3. Test
 =======
 
-Scan uses 29 chains on ``scan_in`` and ``scan_out`` (interface document,
+Scan uses 33 chains on ``scan_in`` and ``scan_out`` (interface document,
 section 2). ``test_mode`` must be high in every test mode, so the clock gates
 stay open, and low in functional mode. ``scan_en`` selects shift. Both are
 held static during functional operation.

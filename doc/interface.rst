@@ -46,12 +46,12 @@ Port                 Dir   Width Clock      Function
 ``fab_irq``          out   1     fab_clk    interrupt, active high
 ``scan_en``          in    1     -          scan shift enable
 ``test_mode``        in    1     -          test mode, clock gates open
-``scan_in``          in    29    -          scan chain inputs
-``scan_out``         out   29    -          scan chain outputs
+``scan_in``          in    33    -          scan chain inputs
+``scan_out``         out   33    -          scan chain outputs
 ==================== ===== ===== ========== =========================================
 
 Scan chains 0 to 23 are the partitions' (partition q has chains 6q to 6q+5),
-chains 24 to 27 are the top's core-domain chains and chain 28 is the top's
+chains 24 to 31 are the top's core-domain chains and chain 32 is the top's
 fabric-domain chain.
 
 Both streams use valid/ready handshakes: a beat moves in a cycle in which

@@ -474,7 +474,7 @@ reset is not repeated.
 
 The modes are ``func`` and ``shift``. Scan is full, with chains of at most
 1,000 flip-flops, each within one clock domain. Each partition has six chains,
-and the top has four in the core domain and one in the fabric domain, all on
+and the top has eight in the core domain and one in the fabric domain, all on
 top-level ports. ``scan_en`` and ``test_mode`` are held by case analysis in
 both modes. In ``shift`` both clocks run at 10 ns and every port has a 3.0 ns
 budget.

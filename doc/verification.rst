@@ -95,8 +95,14 @@ set's clock gate lost          temperature set rewrites all eight entries
 5. Not yet run
 ==============
 
-Coverage, gate-level simulation of the synthesised and final netlists, the
-four-state Icarus run after reset, and the scan shift simulation through every
-chain have not been run in CI yet. Cycle counts of runs with exchange or a
+The four-state check (``tests/xcheck/run.sh``) elaborates the RTL with
+Yosys and simulates it in Icarus from unknown flip-flop states: after both
+resets, no control output of the tile (``in_ready``, ``out_valid``,
+``out_last``, ``fab_hreadyout``, ``fab_hresp``, ``fab_irq``) is unknown in
+200 sampled cycles. It was seen to fail on a copy of the RTL whose AHB slave
+state had no reset.
+
+Coverage, gate-level simulation of the synthesised and final netlists and the
+scan shift simulation through every chain have not been run yet. Cycle counts of runs with exchange or a
 stop are checked within brackets, not exactly, because the cycle-level model
 does not cover the exchange unit's latency.
