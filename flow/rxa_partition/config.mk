@@ -45,6 +45,49 @@ export MAX_ROUTING_LAYER     = M6
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY             = 0.62
+# At 0.62 the logic gathered east of the two eastern macro columns and
+# global routing overflowed there in 2,800 cells of horizontal layers.
+export PLACE_DENSITY             = 0.56
 export POST_GLOBAL_PLACE_TCL     = $(BLOCK_DIR)/place.tcl
 export SCAN_CHAINS               = 6
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# Repair sees the slow and the fast corner together, so hold is repaired
+# at the fast corner. The field macro has one typical view for both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Flat timing in the tile reads hold inside a block 4 to 6 ps worse than
+# the block alone, so hold is repaired with that margin and a little more.
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 5
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so timing is repaired
+# after the tree with the SDC read again (clock_repair.tcl).
+export PARTITION_SDC          = $(PROJECT_DIR)/flow/sdc/rxa_partition_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# Clusters of up to 30 sinks within 60 um gave a register spread of 100 ps
+# at the slow corner, against 132 ps with the builder's own choice.
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
+# A gate's clock pin is reached about 180 ps before the registers' mean, so
+# the slice buffer gates, enabled from row_slice_valid, missed by 88 ps.
+export GATE_SKEW_STEPS        = 3
+export GATE_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
+export CLOCK_TRUNK_LAYERS     = M5 M6
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_setup.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finishing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
+# The field macro has no layout in the kit.
+export GDS_ALLOW_EMPTY      = fake.*
