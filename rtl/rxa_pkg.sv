@@ -38,7 +38,7 @@ package rxa_pkg;
 
   // Scan
   localparam int PART_SCAN_CHAINS  = 6;
-  localparam int TOP_SCAN_CHAINS   = 5;
+  localparam int TOP_SCAN_CHAINS   = 9;
   localparam int TILE_SCAN_CHAINS  = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

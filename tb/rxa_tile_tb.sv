@@ -93,7 +93,7 @@ module rxa_tile_tb;
   logic [31:0]  fab_hrdata;
   logic         fab_hresp;
   logic         fab_irq;
-  logic [28:0]  scan_out;
+  logic [32:0]  scan_out;
 
   // Single master and single slave, so HREADY is the slave's own HREADYOUT
   assign fab_hready = fab_hreadyout;
@@ -126,7 +126,7 @@ module rxa_tile_tb;
     .fab_irq       (fab_irq),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (29'd0),
+    .scan_in       (33'd0),
     .scan_out      (scan_out)
   );
 

@@ -65,10 +65,10 @@ source /opt/signoff/sdc.tcl
 # The resets are held inactive by the tester, so they are timed as data.
 set core_outside [at_mean_arrival core_clk]
 
-# Chains 0 to 27 shift on core_clk and chain 28 on fab_clk.
+# Chains 0 to 31 shift on core_clk and chain 32 on fab_clk.
 set core_inputs  {core_rst_n in_valid in_data* in_last out_ready}
 set core_outputs {in_ready out_valid out_data* out_last}
-for {set chain 0} {$chain < 28} {incr chain} {
+for {set chain 0} {$chain < 32} {incr chain} {
   lappend core_inputs  "scan_in\[$chain\]"
   lappend core_outputs "scan_out\[$chain\]"
 }
@@ -85,8 +85,8 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 set fabric_outside [at_mean_arrival fab_clk]
 
-set fabric_inputs [get_ports {fab_rst_n fab_hsel fab_haddr* fab_htrans* fab_hwrite fab_hsize* fab_hburst* fab_hprot* fab_hwdata* fab_hready scan_in[28]}]
-set fabric_outputs [get_ports {fab_hreadyout fab_hrdata* fab_hresp fab_irq scan_out[28]}]
+set fabric_inputs [get_ports {fab_rst_n fab_hsel fab_haddr* fab_htrans* fab_hwrite fab_hsize* fab_hburst* fab_hprot* fab_hwdata* fab_hready scan_in[32]}]
+set fabric_outputs [get_ports {fab_hreadyout fab_hrdata* fab_hresp fab_irq scan_out[32]}]
 
 set_input_delay  {*}$fabric_outside -max 3000 $fabric_inputs
 set_input_delay  {*}$fabric_outside -min 0    $fabric_inputs
