@@ -127,6 +127,9 @@ module rxa_exchange
   logic [4:0] map_high;
   logic       map_dirty;
   logic       rebuild_clear;
+  logic       rebuild_write;
+  logic [4:0] rebuild_replica;
+  logic [4:0] rebuild_position;
   logic       host_map_write;
   logic       swap_write;
   logic [4:0] swap_position;
@@ -144,7 +147,7 @@ module rxa_exchange
   logic inverse_clk;
 
   assign map_enable     = host_map_write || swap_write;
-  assign inverse_enable = rebuild_clear || map_dirty || swap_write;
+  assign inverse_enable = rebuild_clear || rebuild_write || swap_write;
 
   rxa_clock_gate u_map_gate (
     .clk       (clk),
@@ -182,19 +185,29 @@ module rxa_exchange
 
   // After a host write the inverse is cleared and rebuilt from position 31
   // down to 0, so a replica found twice gets its lowest position and one
-  // that is missing reads position 0.
+  // that is missing reads position 0. Each rebuild write is registered
+  // before it is applied.
   always_ff @(posedge clk) begin
     if (rst) begin
       map_dirty     <= 1'b0;
       rebuild_clear <= 1'b0;
-    end else if (host_map_write) begin
-      map_dirty     <= 1'b1;
-      rebuild_clear <= 1'b1;
-    end else if (rebuild_clear) begin
-      rebuild_clear <= 1'b0;
-    end else if (map_dirty && (position_counter == 5'd0)) begin
-      map_dirty <= 1'b0;
+      rebuild_write <= 1'b0;
+    end else begin
+      rebuild_write <= map_dirty && !rebuild_clear && !host_map_write;
+      if (host_map_write) begin
+        map_dirty     <= 1'b1;
+        rebuild_clear <= 1'b1;
+      end else if (rebuild_clear) begin
+        rebuild_clear <= 1'b0;
+      end else if (map_dirty && (position_counter == 5'd0)) begin
+        map_dirty <= 1'b0;
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rebuild_replica  <= map_low;
+    rebuild_position <= position_counter;
   end
 
   always_ff @(posedge inverse_clk) begin
@@ -206,8 +219,8 @@ module rxa_exchange
       for (int r = 0; r < REPLICAS; r++) begin
         position_of[r] <= '0;
       end
-    end else if (map_dirty) begin
-      position_of[map_low] <= position_counter;
+    end else if (rebuild_write) begin
+      position_of[rebuild_replica] <= rebuild_position;
     end else if (swap_write) begin
       position_of[swap_replica_a] <= swap_position + 5'd1;
       position_of[swap_replica_b] <= swap_position;
@@ -215,7 +228,7 @@ module rxa_exchange
   end
 
   assign query_position  = position_of[query_replica];
-  assign positions_ready = !map_dirty;
+  assign positions_ready = !map_dirty && !rebuild_write;
 
   // ==========================================================================
   // Energy snapshots
@@ -294,8 +307,11 @@ module rxa_exchange
   // ==========================================================================
 
   logic [STEP_W:0]   event_step;
+  logic [STEP_W:0]   event_limit;
+  logic              event_reached;
+  logic              energies_in;
+  logic              waiting;
   logic              event_due;
-  logic              event_allowed;
   logic              initial_send;
   logic [2:0]        send_counter;
   logic              issue;
@@ -304,11 +320,25 @@ module rxa_exchange
   logic [31:0]       source;
   logic [31:0]       source_next;
 
-  assign event_allowed = (interval != '0)
-                       && ({1'b0, completed_steps} >= event_step)
-                       && (event_step + (STEP_W + 1)'(2) <= {1'b0, effective_steps});
-  assign event_due     = event_allowed && (&arrived[event_parity]);
-  assign issue         = (state == PAIRS);
+  // The step compare and the arrival of the energies are registered, so an
+  // event is taken from the second cycle in WAIT, once both were formed
+  // from the new event's step and parity. The run length is compared
+  // directly, because a stop can shorten it while an event waits.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting       <= 1'b0;
+      event_reached <= 1'b0;
+      energies_in   <= 1'b0;
+    end else begin
+      waiting       <= (state == WAIT) && !event_due;
+      event_reached <= ({1'b0, completed_steps} >= event_step);
+      energies_in   <= &arrived[event_parity];
+    end
+  end
+
+  assign event_due = (state == WAIT) && waiting && (interval != '0) && event_reached && energies_in
+                  && (event_limit <= {1'b0, effective_steps});
+  assign issue     = (state == PAIRS);
   assign last_pair     = event_parity ? (position_counter == 5'd30) : (position_counter == 5'd29);
 
   always_ff @(posedge clk) begin
@@ -319,6 +349,7 @@ module rxa_exchange
       send_counter     <= '0;
       event_parity     <= 1'b1;
       event_step       <= '0;
+      event_limit      <= '0;
     end else begin
       case (state)
         IDLE: begin
@@ -340,6 +371,7 @@ module rxa_exchange
             send_counter <= '0;
             event_parity <= 1'b1;
             event_step   <= {1'b0, 8'd0, interval};
+            event_limit  <= {1'b0, 8'd0, interval} + (STEP_W + 1)'(2);
           end
         end
 
@@ -371,6 +403,7 @@ module rxa_exchange
             if (!initial_send) begin
               event_parity <= !event_parity;
               event_step   <= event_step + {1'b0, 8'd0, interval};
+              event_limit  <= event_limit + {1'b0, 8'd0, interval};
             end
           end
         end
@@ -546,10 +579,20 @@ module rxa_exchange
   assign swap_replica_a = pair_replica_a[7];
   assign swap_replica_b = pair_replica_b[7];
 
+  logic swap_counted;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      swap_counted <= 1'b0;
+    end else begin
+      swap_counted <= swap_write;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || run_begin) begin
       swaps <= '0;
-    end else if (swap_write) begin
+    end else if (swap_counted) begin
       swaps <= swaps + 32'd1;
     end
   end

@@ -14,17 +14,20 @@ module rxa_reg_bridge (
   output logic [31:0] response_rdata,
   output logic        response_error,
 
-  // Register file
+  // Register file, fields held until the access is done
   output logic        access_valid,
   output logic        access_write,
   output logic [9:0]  access_word,
   output logic [31:0] access_wdata,
+  input  logic        access_done,
   input  logic [31:0] access_rdata,
   input  logic        access_error
 );
 
   logic request_sync;
   logic request_seen_low;
+  logic pending;
+  logic capture;
 
   // The request synchroniser has no reset, so it still follows the request
   // level when the core reset ends.
@@ -46,25 +49,34 @@ module rxa_reg_bridge (
   end
 
   // Capture of the held fields
+  assign capture = request_sync && request_seen_low && !acknowledge && !pending;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
+      pending      <= 1'b0;
     end else begin
-      access_valid <= request_sync && request_seen_low && !acknowledge && !access_valid;
+      access_valid <= capture;
+      if (capture) begin
+        pending <= 1'b1;
+      end else if (access_done) begin
+        pending <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (request_sync && !acknowledge && !access_valid) begin
+    if (capture) begin
       access_write <= request_write;
       access_word  <= request_word;
       access_wdata <= request_wdata;
     end
   end
 
-  // Response
+  // Response, loaded in the same edge as the acknowledge, which reaches the
+  // fabric only through its synchroniser
   always_ff @(posedge clk) begin
-    if (access_valid) begin
+    if (access_done) begin
       response_rdata <= access_rdata;
       response_error <= access_error;
     end
@@ -73,7 +85,7 @@ module rxa_reg_bridge (
   always_ff @(posedge clk) begin
     if (rst) begin
       acknowledge <= 1'b0;
-    end else if (access_valid) begin
+    end else if (access_done) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;

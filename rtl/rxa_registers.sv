@@ -8,11 +8,12 @@ module rxa_registers
   input  logic                        rst,
   input  logic                        test_mode,
 
-  // Access from the register crossing
+  // Access from the register crossing, fields held until done
   input  logic                        access_valid,
   input  logic                        access_write,
   input  logic [9:0]                  access_word,
   input  logic [31:0]                 access_wdata,
+  output logic                        access_done,
   output logic [31:0]                 access_rdata,
   output logic                        access_error,
 
@@ -84,17 +85,27 @@ module rxa_registers
 
   localparam logic [31:0] TILE_ID          = 32'h52584131;
 
-  logic [4:0]  block;
-  logic [4:0]  offset;
-  logic        mapped;
-  logic        config_word;
-  logic        config_locked;
-  logic        write_strobe;
-  logic        config_write;
-  logic        config_clk;
-  logic        packet_error;
-  logic        clear_error;
-  logic [31:0] read_value;
+  localparam int WORDS = 20;
+
+  logic [4:0]       block;
+  logic [4:0]       offset;
+  logic             mapped;
+  logic             config_word;
+  logic [WORDS-1:0] word_select;
+  logic             config_locked;
+  logic             decoded;
+  logic             decoded_mapped;
+  logic             decoded_config;
+  logic [WORDS-1:0] decoded_word;
+  logic             decoded_table;
+  logic [15:0]      decoded_table_value;
+  logic [5:0]       decoded_status;
+  logic             write_strobe;
+  logic             config_write;
+  logic             config_clk;
+  logic             packet_error;
+  logic             clear_error;
+  logic [31:0]      read_value;
 
   assign block         = access_word[9:5];
   assign offset        = access_word[4:0];
@@ -104,20 +115,26 @@ module rxa_registers
   // Decode
   // ==========================================================================
 
+  // The access takes two cycles. The decode, the table value and the status
+  // bits are registered in the cycle the access is taken, and the write and
+  // the read multiplexer follow from them.
   always_comb begin
     mapped      = 1'b0;
     config_word = 1'b0;
+    word_select = '0;
     case (block)
       BLOCK_SINGLE: begin
         case (offset)
           WORD_ID, WORD_CONTROL, WORD_STATUS, WORD_STEP_COUNT, WORD_STALL_CYCLES,
           WORD_RUN_CYCLES, WORD_SWAPS, WORD_STAMP_A, WORD_STAMP_B: begin
-            mapped = 1'b1;
+            mapped              = 1'b1;
+            word_select[offset] = 1'b1;
           end
           WORD_STEPS, WORD_INTERVAL, WORD_XSEED, WORD_SEED0, WORD_SEED1, WORD_SEED2,
           WORD_SEED3, WORD_STAMP_STEP_A, WORD_STAMP_STEP_B: begin
-            mapped      = 1'b1;
-            config_word = 1'b1;
+            mapped              = 1'b1;
+            config_word         = 1'b1;
+            word_select[offset] = 1'b1;
           end
           default: begin
             mapped = 1'b0;
@@ -134,17 +151,41 @@ module rxa_registers
     endcase
   end
 
-  assign access_error = !mapped || (access_write && config_word && config_locked);
-  assign write_strobe = access_valid && access_write && !access_error;
-  assign config_write = write_strobe && config_word && (block == BLOCK_SINGLE);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decoded <= 1'b0;
+    end else begin
+      decoded <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      decoded_mapped <= mapped;
+      decoded_config <= config_word;
+      decoded_word   <= word_select;
+      decoded_table  <= (block == BLOCK_LADDER_T) || (block == BLOCK_LADDER_B) || (block == BLOCK_POSMAP);
+      decoded_status <= {in_packet, read_open, packet_error, done, start_pending, running};
+      case (block)
+        BLOCK_LADDER_T: decoded_table_value <= 16'(ladder_t_value);
+        BLOCK_LADDER_B: decoded_table_value <= ladder_b_value;
+        default:        decoded_table_value <= 16'(map_value);
+      endcase
+    end
+  end
+
+  assign access_done  = decoded;
+  assign access_error = !decoded_mapped || (access_write && decoded_config && config_locked);
+  assign write_strobe = decoded && access_write && !access_error;
+  assign config_write = write_strobe && decoded_config && !decoded_table;
 
   // ==========================================================================
   // Control
   // ==========================================================================
 
-  assign start       = write_strobe && (block == BLOCK_SINGLE) && (offset == WORD_CONTROL) && access_wdata[0];
-  assign stop        = write_strobe && (block == BLOCK_SINGLE) && (offset == WORD_CONTROL) && access_wdata[1];
-  assign clear_error = write_strobe && (block == BLOCK_SINGLE) && (offset == WORD_CONTROL) && access_wdata[2];
+  assign start       = write_strobe && decoded_word[WORD_CONTROL] && access_wdata[0];
+  assign stop        = write_strobe && decoded_word[WORD_CONTROL] && access_wdata[1];
+  assign clear_error = write_strobe && decoded_word[WORD_CONTROL] && access_wdata[2];
 
   // A packet error in the cycle of a clear is kept
   always_ff @(posedge clk) begin
@@ -178,23 +219,30 @@ module rxa_registers
       stamp_step_a  <= '0;
       stamp_step_b  <= '0;
     end else if (config_write) begin
-      case (offset)
-        WORD_STEPS:        steps         <= access_wdata[STEP_W-1:0];
-        WORD_INTERVAL:     interval      <= access_wdata[INTERVAL_W-1:0];
-        WORD_XSEED:        exchange_seed <= access_wdata;
-        WORD_SEED0:        trial_seed[0] <= access_wdata;
-        WORD_SEED1:        trial_seed[1] <= access_wdata;
-        WORD_SEED2:        trial_seed[2] <= access_wdata;
-        WORD_SEED3:        trial_seed[3] <= access_wdata;
-        WORD_STAMP_STEP_A: stamp_step_a  <= access_wdata[STEP_W-1:0];
-        WORD_STAMP_STEP_B: stamp_step_b  <= access_wdata[STEP_W-1:0];
-        default: begin
+      if (decoded_word[WORD_STEPS]) begin
+        steps <= access_wdata[STEP_W-1:0];
+      end
+      if (decoded_word[WORD_INTERVAL]) begin
+        interval <= access_wdata[INTERVAL_W-1:0];
+      end
+      if (decoded_word[WORD_XSEED]) begin
+        exchange_seed <= access_wdata;
+      end
+      for (int q = 0; q < PARTITIONS; q++) begin
+        if (decoded_word[int'(WORD_SEED0) + q]) begin
+          trial_seed[q] <= access_wdata;
         end
-      endcase
+      end
+      if (decoded_word[WORD_STAMP_STEP_A]) begin
+        stamp_step_a <= access_wdata[STEP_W-1:0];
+      end
+      if (decoded_word[WORD_STAMP_STEP_B]) begin
+        stamp_step_b <= access_wdata[STEP_W-1:0];
+      end
     end
   end
 
-  assign table_write  = write_strobe && (block != BLOCK_SINGLE);
+  assign table_write  = write_strobe && decoded_table;
   assign table_select = block[1:0] - 2'd1;
   assign table_index  = offset;
   assign table_data   = access_wdata[15:0];
@@ -203,36 +251,37 @@ module rxa_registers
   // Read
   // ==========================================================================
 
+  // One-hot AND-OR over the registered word select
   always_comb begin
     read_value = '0;
-    case (block)
-      BLOCK_SINGLE: begin
-        case (offset)
-          WORD_ID:           read_value = TILE_ID;
-          WORD_STATUS:       read_value = {26'd0, in_packet, read_open, packet_error, done, start_pending, running};
-          WORD_STEPS:        read_value = 32'(steps);
-          WORD_INTERVAL:     read_value = 32'(interval);
-          WORD_XSEED:        read_value = exchange_seed;
-          WORD_SEED0:        read_value = trial_seed[0];
-          WORD_SEED1:        read_value = trial_seed[1];
-          WORD_SEED2:        read_value = trial_seed[2];
-          WORD_SEED3:        read_value = trial_seed[3];
-          WORD_STEP_COUNT:   read_value = step_count;
-          WORD_STALL_CYCLES: read_value = stall_cycles;
-          WORD_RUN_CYCLES:   read_value = run_cycles;
-          WORD_SWAPS:        read_value = swaps;
-          WORD_STAMP_STEP_A: read_value = 32'(stamp_step_a);
-          WORD_STAMP_STEP_B: read_value = 32'(stamp_step_b);
-          WORD_STAMP_A:      read_value = stamp_a;
-          WORD_STAMP_B:      read_value = stamp_b;
-          default:           read_value = '0;
+    for (int w = 0; w < WORDS; w++) begin
+      if (decoded_word[w]) begin
+        case (5'(w))
+          WORD_ID:           read_value = read_value | TILE_ID;
+          WORD_STATUS:       read_value = read_value | 32'(decoded_status);
+          WORD_STEPS:        read_value = read_value | 32'(steps);
+          WORD_INTERVAL:     read_value = read_value | 32'(interval);
+          WORD_XSEED:        read_value = read_value | exchange_seed;
+          WORD_SEED0:        read_value = read_value | trial_seed[0];
+          WORD_SEED1:        read_value = read_value | trial_seed[1];
+          WORD_SEED2:        read_value = read_value | trial_seed[2];
+          WORD_SEED3:        read_value = read_value | trial_seed[3];
+          WORD_STEP_COUNT:   read_value = read_value | step_count;
+          WORD_STALL_CYCLES: read_value = read_value | stall_cycles;
+          WORD_RUN_CYCLES:   read_value = read_value | run_cycles;
+          WORD_SWAPS:        read_value = read_value | swaps;
+          WORD_STAMP_STEP_A: read_value = read_value | 32'(stamp_step_a);
+          WORD_STAMP_STEP_B: read_value = read_value | 32'(stamp_step_b);
+          WORD_STAMP_A:      read_value = read_value | stamp_a;
+          WORD_STAMP_B:      read_value = read_value | stamp_b;
+          default: begin
+          end
         endcase
       end
-      BLOCK_LADDER_T: read_value = 32'(ladder_t_value);
-      BLOCK_LADDER_B: read_value = 32'(ladder_b_value);
-      BLOCK_POSMAP:   read_value = 32'(map_value);
-      default:        read_value = '0;
-    endcase
+    end
+    if (decoded_table) begin
+      read_value = read_value | 32'(decoded_table_value);
+    end
   end
 
   assign access_rdata = access_error ? '0 : read_value;

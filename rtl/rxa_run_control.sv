@@ -14,8 +14,8 @@ module rxa_run_control
   input  logic [STEP_W-1:0]           stamp_step_a,
   input  logic [STEP_W-1:0]           stamp_step_b,
 
-  // Streams, as they stand after this cycle's beats
-  input  logic                        streams_open_next,
+  // Streams, as they stood after the last cycle's beats
+  input  logic                        streams_open,
 
   // Exchange unit
   output logic                        run_begin,
@@ -33,8 +33,8 @@ module rxa_run_control
   // Status and counters
   output logic                        running,
   output logic                        start_pending,
-  output logic                        idle_next,
-  output logic                        pending_next,
+  output logic                        accept_any,
+  output logic                        accept_open,
   output logic                        done,
   output logic [31:0]                 step_count,
   output logic [31:0]                 stall_cycles,
@@ -56,6 +56,8 @@ module rxa_run_control
 
   state_t                       state;
   state_t                       state_next;
+  logic                         start_q;
+  logic                         stop_q;
   logic                         begin_now;
   logic                         run_end;
   logic [PARTITIONS-1:0]        busy_q;
@@ -63,17 +65,34 @@ module rxa_run_control
   logic [PARTITIONS-1:0]        stall_q;
   logic [PARTITIONS-1:0]        seen_busy;
   logic [PARTITIONS-1:0][STEP_W-1:0] part_steps;
+  logic [1:0][STEP_W-1:0]       pair_fewest;
+  logic [1:0][STEP_W-1:0]       pair_most;
   logic [STEP_W-1:0]            fewest_steps;
   logic [STEP_W-1:0]            most_steps;
+  logic [STEP_W:0]              stop_steps;
   logic                         stamp_a_taken;
   logic                         stamp_b_taken;
   logic [2:0]                   stalls_now;
+  logic [2:0]                   stalls_q;
   logic                         done_pending;
   logic                         done_acknowledge_sync;
 
   // ==========================================================================
   // Run sequence
   // ==========================================================================
+
+  // START and STOP are acted on one cycle after their strobe, against the
+  // streams as they stood after the strobe's cycle. A beat taken in the
+  // strobe's cycle therefore counts as before the START.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_q <= 1'b0;
+      stop_q  <= 1'b0;
+    end else begin
+      start_q <= start;
+      stop_q  <= stop;
+    end
+  end
 
   // STOP is taken before START when both come in one access, so STOP then
   // START while pending starts again from the idle rules.
@@ -82,8 +101,8 @@ module rxa_run_control
     begin_now  = 1'b0;
     case (state)
       IDLE: begin
-        if (start) begin
-          if (streams_open_next) begin
+        if (start_q) begin
+          if (streams_open) begin
             state_next = PENDING;
           end else begin
             state_next = PREPARE;
@@ -93,9 +112,9 @@ module rxa_run_control
       end
 
       PENDING: begin
-        if (stop && !start) begin
+        if (stop_q && !start_q) begin
           state_next = IDLE;
-        end else if (!streams_open_next) begin
+        end else if (!streams_open) begin
           state_next = PREPARE;
           begin_now  = 1'b1;
         end
@@ -136,8 +155,26 @@ module rxa_run_control
   assign running       = (state == PREPARE) || (state == RUN);
   assign run_active    = running;
   assign start_pending = (state == PENDING);
-  assign idle_next     = (state_next == IDLE);
-  assign pending_next  = (state_next == PENDING);
+
+  // Input acceptance after this cycle, as the run sequence will stand once
+  // this cycle's strobes are taken: accept_any when it is idle, accept_open
+  // when it is idle or pending only while a packet is open.
+  always_comb begin
+    accept_any  = 1'b0;
+    accept_open = 1'b0;
+    case (state_next)
+      IDLE: begin
+        accept_any  = !start;
+        accept_open = start;
+      end
+      PENDING: begin
+        accept_any  = stop && !start;
+        accept_open = !(stop && !start);
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // ==========================================================================
   // Partition status
@@ -156,7 +193,7 @@ module rxa_run_control
   end
 
   always_ff @(posedge clk) begin
-    if (rst || begin_now) begin
+    if (rst || run_begin) begin
       seen_busy <= '0;
     end else if (state == RUN) begin
       seen_busy <= seen_busy | busy_q;
@@ -166,7 +203,7 @@ module rxa_run_control
   // Completed steps of each partition, held at the effective length
   always_ff @(posedge clk) begin
     for (int q = 0; q < PARTITIONS; q++) begin
-      if (rst || begin_now) begin
+      if (rst || run_begin) begin
         part_steps[q] <= '0;
       end else if (step_done_q[q] && (part_steps[q] < effective_steps)) begin
         part_steps[q] <= part_steps[q] + STEP_W'(1);
@@ -174,29 +211,34 @@ module rxa_run_control
     end
   end
 
-  always_comb begin
-    fewest_steps = part_steps[0];
-    most_steps   = part_steps[0];
-    for (int q = 1; q < PARTITIONS; q++) begin
-      if (part_steps[q] < fewest_steps) begin
-        fewest_steps = part_steps[q];
-      end
-      if (part_steps[q] > most_steps) begin
-        most_steps = part_steps[q];
+  // Fewest and most steps, in two registered levels. A step lasts at least
+  // 64 cycles, so the two cycles of delay leave them at most one step behind.
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 2; j++) begin
+      if (part_steps[2 * j] < part_steps[2 * j + 1]) begin
+        pair_fewest[j] <= part_steps[2 * j];
+        pair_most[j]   <= part_steps[2 * j + 1];
+      end else begin
+        pair_fewest[j] <= part_steps[2 * j + 1];
+        pair_most[j]   <= part_steps[2 * j];
       end
     end
+    fewest_steps <= (pair_fewest[0] < pair_fewest[1]) ? pair_fewest[0] : pair_fewest[1];
+    most_steps   <= (pair_most[0] > pair_most[1]) ? pair_most[0] : pair_most[1];
+    stop_steps   <= {1'b0, most_steps} + (STEP_W + 1)'(2);
   end
 
   assign completed_steps = most_steps;
 
-  // Effective run length
+  // Effective run length. A stop takes the delayed most steps, so every
+  // partition can still reach the new length.
   always_ff @(posedge clk) begin
     if (rst) begin
       effective_steps <= '0;
-    end else if (begin_now) begin
+    end else if (run_begin) begin
       effective_steps <= steps;
-    end else if (stop && running && ({1'b0, most_steps} + (STEP_W + 1)'(2) < {1'b0, effective_steps})) begin
-      effective_steps <= most_steps + STEP_W'(2);
+    end else if (stop_q && running && (stop_steps < {1'b0, effective_steps})) begin
+      effective_steps <= stop_steps[STEP_W-1:0];
     end
   end
 
@@ -212,20 +254,28 @@ module rxa_run_control
   end
 
   always_ff @(posedge clk) begin
-    if (rst || begin_now) begin
+    if (rst) begin
+      stalls_q <= '0;
+    end else begin
+      stalls_q <= stalls_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || run_begin) begin
       step_count   <= '0;
       stall_cycles <= '0;
       run_cycles   <= '0;
     end else if (state == RUN) begin
       step_count   <= 32'(fewest_steps);
-      stall_cycles <= stall_cycles + 32'(stalls_now);
+      stall_cycles <= stall_cycles + 32'(stalls_q);
       run_cycles   <= run_cycles + 32'd1;
     end
   end
 
   // Stamps take RUN_CYCLES in the cycle in which STEP_COUNT reaches the step
   always_ff @(posedge clk) begin
-    if (rst || begin_now) begin
+    if (rst || run_begin) begin
       stamp_a       <= '0;
       stamp_b       <= '0;
       stamp_a_taken <= 1'b0;
@@ -247,7 +297,7 @@ module rxa_run_control
   // ==========================================================================
 
   always_ff @(posedge clk) begin
-    if (rst || begin_now) begin
+    if (rst || run_begin) begin
       done <= 1'b0;
     end else if ((state == RUN) && run_end) begin
       done <= 1'b1;

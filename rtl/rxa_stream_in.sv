@@ -13,17 +13,19 @@ module rxa_stream_in
   input  logic [BEAT_W-1:0]     in_data,
   input  logic                  in_last,
 
-  // Acceptance after this cycle, from the run state and the readout
-  input  logic                  run_idle_next,
-  input  logic                  run_pending_next,
+  // Acceptance after this cycle, from the run sequence and the readout
+  input  logic                  accept_any,
+  input  logic                  accept_open,
   input  logic                  read_open_next,
 
-  // Packet state
+  // Packet state after the beats taken so far
   output logic                  packet_open,
-  output logic                  packet_open_next,
   output logic                  packet_error,
 
-  // Read commands, in the cycle of the command beat
+  // Read command taken at the port in this cycle
+  output logic                  command_taken,
+
+  // Read commands, one cycle after the command beat
   output logic                  command_valid,
   output logic                  command_replica,
   output logic [7:0]            command_index,
@@ -57,7 +59,14 @@ module rxa_stream_in
 
   state_t              state;
   state_t              state_next;
+  logic                port_beat;
+  logic [7:0]          port_opcode;
+  logic                packet_open_next;
+  logic                replica_open;
+  logic                replica_end;
   logic                beat;
+  logic [BEAT_W-1:0]   beat_data;
+  logic                beat_last;
   logic [7:0]          opcode;
   logic [4:0]          beat_count;
   logic [7:0]          target;
@@ -68,10 +77,60 @@ module rxa_stream_in
   logic                error_now;
   logic                header_replica;
   logic                beat_writes_memory;
-  logic                gap_next;
 
-  assign beat   = in_valid && in_ready;
-  assign opcode = in_data[127:120];
+  // ==========================================================================
+  // Port
+  // ==========================================================================
+
+  // Only framing, read commands and the ready flop see the port directly.
+  // A packet is open exactly when the last beat taken had no in_last.
+  assign port_beat        = in_valid && in_ready;
+  assign port_opcode      = in_data[127:120];
+  assign packet_open_next = port_beat ? !in_last : packet_open;
+  assign command_taken    = port_beat && !packet_open
+                         && ((port_opcode == OP_READ_REPLICA) || (port_opcode == OP_READ_ROW));
+  assign replica_end      = port_beat && in_last
+                         && (packet_open ? replica_open : (port_opcode == OP_WRITE_REPLICA));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_open  <= 1'b0;
+      replica_open <= 1'b0;
+    end else begin
+      packet_open <= packet_open_next;
+      if (port_beat && !packet_open) begin
+        replica_open <= (port_opcode == OP_WRITE_REPLICA);
+      end
+    end
+  end
+
+  // The step count of a replica header has no beat of its own, so the load
+  // stream pauses for one cycle after every WRITE_REPLICA packet to give it
+  // a write cycle. While a start is pending the open packet may still
+  // finish, and no new packet begins.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= !read_open_next && !replica_end && (accept_any || (accept_open && packet_open_next));
+    end
+  end
+
+  // Beat register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat <= 1'b0;
+    end else begin
+      beat <= port_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= in_data;
+    beat_last <= in_last;
+  end
+
+  assign opcode = beat_data[127:120];
 
   // ==========================================================================
   // Packet framing
@@ -82,7 +141,7 @@ module rxa_stream_in
     error_now       = 1'b0;
     command_valid   = 1'b0;
     command_replica = (opcode == OP_READ_REPLICA);
-    command_index   = in_data[7:0];
+    command_index   = beat_data[7:0];
     header_replica  = 1'b0;
 
     if (beat) begin
@@ -90,28 +149,28 @@ module rxa_stream_in
         HEADER: begin
           case (opcode)
             OP_WRITE_ROW: begin
-              error_now  = in_last;
-              state_next = in_last ? HEADER : ROW;
+              error_now  = beat_last;
+              state_next = beat_last ? HEADER : ROW;
             end
             OP_WRITE_REPLICA: begin
               header_replica = 1'b1;
-              error_now      = in_last;
-              state_next     = in_last ? HEADER : REPLICA;
+              error_now      = beat_last;
+              state_next     = beat_last ? HEADER : REPLICA;
             end
             OP_READ_REPLICA, OP_READ_ROW: begin
               command_valid = 1'b1;
-              error_now     = !in_last;
-              state_next    = in_last ? HEADER : DROP;
+              error_now     = !beat_last;
+              state_next    = beat_last ? HEADER : DROP;
             end
             default: begin
               error_now  = 1'b1;
-              state_next = in_last ? HEADER : DROP;
+              state_next = beat_last ? HEADER : DROP;
             end
           endcase
         end
 
         ROW: begin
-          if (in_last) begin
+          if (beat_last) begin
             error_now  = (beat_count != 5'd7);
             state_next = HEADER;
           end else if (beat_count == 5'd7) begin
@@ -121,7 +180,7 @@ module rxa_stream_in
         end
 
         REPLICA: begin
-          if (in_last) begin
+          if (beat_last) begin
             error_now  = (beat_count != 5'd31);
             state_next = HEADER;
           end else if (beat_count == 5'd31) begin
@@ -131,15 +190,13 @@ module rxa_stream_in
         end
 
         default: begin
-          if (in_last) begin
+          if (beat_last) begin
             state_next = HEADER;
           end
         end
       endcase
     end
   end
-
-  assign packet_open_next = (state_next != HEADER);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,19 +208,17 @@ module rxa_stream_in
     end
   end
 
-  assign packet_open = (state != HEADER);
-
   always_ff @(posedge clk) begin
     if (beat) begin
       if (state == HEADER) begin
         beat_count <= '0;
-        target     <= in_data[7:0];
+        target     <= beat_data[7:0];
       end else begin
         beat_count <= beat_count + 5'd1;
       end
     end
     if (header_replica) begin
-      step_value <= in_data[71:48];
+      step_value <= beat_data[71:48];
     end
   end
 
@@ -171,13 +226,11 @@ module rxa_stream_in
   // Writes
   // ==========================================================================
 
-  // The step count of a replica header has no beat of its own, so it is
-  // written in the first cycle without a payload write, and the load stream
-  // pauses for one cycle after the packet to make that cycle.
+  // The step count of a replica header is written in the first cycle
+  // without a payload write.
   assign beat_writes_memory = header_replica || (beat && (state == REPLICA));
   assign step_issue         = step_pending && !beat_writes_memory;
   assign step_pending_next  = header_replica || (step_pending && !step_issue);
-  assign gap_next           = beat && in_last && step_pending_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -197,7 +250,7 @@ module rxa_stream_in
       mem_write_any    <= beat_writes_memory || step_issue;
       mem_write_valid  <= '0;
       if (header_replica) begin
-        mem_write_valid[in_data[4:3]] <= 1'b1;
+        mem_write_valid[beat_data[4:3]] <= 1'b1;
       end else if (beat_writes_memory || step_issue) begin
         mem_write_valid[target[4:3]] <= 1'b1;
       end
@@ -209,7 +262,7 @@ module rxa_stream_in
     bank_write_address <= {target[7:3], beat_count[2:0]};
     if (header_replica) begin
       mem_write_sel     <= 1'b1;
-      mem_write_address <= {in_data[2:0], 5'd0};
+      mem_write_address <= {beat_data[2:0], 5'd0};
     end else if (step_issue) begin
       mem_write_sel     <= 1'b1;
       mem_write_address <= {target[2:0], 5'd1};
@@ -221,26 +274,11 @@ module rxa_stream_in
 
   always_ff @(posedge clk) begin
     if (header_replica) begin
-      write_data <= BEAT_W'(in_data[39:16]);
+      write_data <= BEAT_W'(beat_data[39:16]);
     end else if (step_issue) begin
       write_data <= BEAT_W'(step_value);
     end else if (beat) begin
-      write_data <= in_data;
-    end
-  end
-
-  // ==========================================================================
-  // Ready
-  // ==========================================================================
-
-  // While a start is pending the open packet may still finish, and no new
-  // packet begins.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= !read_open_next && !gap_next
-               && (run_idle_next || (run_pending_next && packet_open_next));
+      write_data <= beat_data;
     end
   end
 

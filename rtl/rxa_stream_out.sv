@@ -9,6 +9,7 @@ module rxa_stream_out
   input  logic                               test_mode,
 
   // Read commands from the load stream
+  input  logic                               command_taken,
   input  logic                               command_valid,
   input  logic                               command_replica,
   input  logic [7:0]                         command_index,
@@ -57,6 +58,10 @@ module rxa_stream_out
   logic [2:0]                fifo_count;
   logic                      space;
   logic                      issue;
+  logic [PARTITIONS-1:0]     source_part;
+  logic                      source_row;
+  logic                      return_valid;
+  logic [BEAT_W-1:0]         return_word;
   logic                      returning;
   logic [BEAT_W-1:0]         return_data;
   logic [ENERGY_W-1:0]       header_energy;
@@ -75,7 +80,7 @@ module rxa_stream_out
   // ==========================================================================
 
   assign pop            = out_valid && out_ready;
-  assign read_open_next = command_valid || (read_open && !(pop && out_last));
+  assign read_open_next = command_taken || (read_open && !(pop && out_last));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -89,6 +94,18 @@ module rxa_stream_out
     if (command_valid) begin
       kind_replica <= command_replica;
       index        <= command_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      source_row  <= 1'b0;
+      source_part <= '0;
+    end else if (command_valid) begin
+      source_row <= !command_replica;
+      for (int q = 0; q < PARTITIONS; q++) begin
+        source_part[q] <= command_replica && (command_index[4:3] == 2'(q));
+      end
     end
   end
 
@@ -112,8 +129,28 @@ module rxa_stream_out
     end
   end
 
-  assign returning   = kind_replica ? mem_rvalid[index[4:3]] : readout_valid;
-  assign return_data = kind_replica ? mem_rdata[index[4:3]] : readout_data;
+  // Read data is registered on arrival through a one-hot select, because
+  // the field read data reaches the top late in the cycle.
+  always_comb begin
+    return_valid = source_row && readout_valid;
+    return_word  = {BEAT_W{source_row}} & readout_data;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      return_valid = return_valid || (source_part[q] && mem_rvalid[q]);
+      return_word  = return_word | ({BEAT_W{source_part[q]}} & mem_rdata[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      returning <= 1'b0;
+    end else begin
+      returning <= return_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    return_data <= return_word;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -54,7 +54,6 @@ module rxa_tile
   // ==========================================================================
 
   logic core_rst_sync_n;
-  logic core_rst;
   logic fab_rst_sync_n;
   logic fab_rst;
 
@@ -70,8 +69,17 @@ module rxa_tile
     .sync_rst_n  (fab_rst_sync_n)
   );
 
-  assign core_rst = !core_rst_sync_n;
-  assign fab_rst  = !fab_rst_sync_n;
+  assign fab_rst = !fab_rst_sync_n;
+
+  // Each unit takes its own register of the synchronised core reset, one
+  // cycle later, so no single net carries the reset across the tile.
+  localparam int UNITS = 8;
+
+  (* keep *) logic [UNITS-1:0] unit_rst;
+
+  always_ff @(posedge core_clk) begin
+    unit_rst <= {UNITS{!core_rst_sync_n}};
+  end
 
   // ==========================================================================
   // Register access
@@ -91,6 +99,7 @@ module rxa_tile
   logic [9:0]  access_word;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
+  logic        access_done;
   logic        access_error;
 
   rxa_ahb_slave u_ahb_slave (
@@ -121,7 +130,7 @@ module rxa_tile
 
   rxa_reg_bridge u_reg_bridge (
     .clk            (core_clk),
-    .rst            (core_rst),
+    .rst            (unit_rst[0]),
     .request        (request),
     .request_word   (request_word),
     .request_write  (request_write),
@@ -133,6 +142,7 @@ module rxa_tile
     .access_write   (access_write),
     .access_word    (access_word),
     .access_wdata   (access_wdata),
+    .access_done    (access_done),
     .access_rdata   (access_rdata),
     .access_error   (access_error)
   );
@@ -158,13 +168,12 @@ module rxa_tile
   logic [4:0]                  map_value;
   logic                        running;
   logic                        start_pending;
-  logic                        run_idle_next;
-  logic                        run_pending_next;
+  logic                        accept_any;
+  logic                        accept_open;
   logic                        done;
   logic                        read_open;
   logic                        read_open_next;
   logic                        packet_open;
-  logic                        packet_open_next;
   logic                        packet_error;
   logic [31:0]                 step_count;
   logic [31:0]                 stall_cycles;
@@ -184,12 +193,13 @@ module rxa_tile
 
   rxa_registers u_registers (
     .clk              (core_clk),
-    .rst              (core_rst),
+    .rst              (unit_rst[1]),
     .test_mode        (test_mode),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_word      (access_word),
     .access_wdata     (access_wdata),
+    .access_done      (access_done),
     .access_rdata     (access_rdata),
     .access_error     (access_error),
     .start            (start),
@@ -223,13 +233,13 @@ module rxa_tile
 
   rxa_run_control u_run_control (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (unit_rst[2]),
     .start             (start),
     .stop              (stop),
     .steps             (steps),
     .stamp_step_a      (stamp_step_a),
     .stamp_step_b      (stamp_step_b),
-    .streams_open_next (packet_open_next || read_open_next),
+    .streams_open      (packet_open || read_open),
     .run_begin         (run_begin),
     .run_active        (run_active),
     .run_prepared      (run_prepared),
@@ -241,8 +251,8 @@ module rxa_tile
     .part_stall        (ctl_stall),
     .running           (running),
     .start_pending     (start_pending),
-    .idle_next         (run_idle_next),
-    .pending_next      (run_pending_next),
+    .accept_any        (accept_any),
+    .accept_open       (accept_open),
     .done              (done),
     .step_count        (step_count),
     .stall_cycles      (stall_cycles),
@@ -271,7 +281,7 @@ module rxa_tile
 
   rxa_exchange u_exchange (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (unit_rst[3]),
     .test_mode       (test_mode),
     .host_write      (table_write),
     .host_table      (table_select),
@@ -305,6 +315,7 @@ module rxa_tile
   // Streams
   // ==========================================================================
 
+  logic                              command_taken;
   logic                              command_valid;
   logic                              command_replica;
   logic [7:0]                        command_index;
@@ -332,17 +343,17 @@ module rxa_tile
 
   rxa_stream_in u_stream_in (
     .clk                (core_clk),
-    .rst                (core_rst),
+    .rst                (unit_rst[4]),
     .in_valid           (in_valid),
     .in_ready           (in_ready),
     .in_data            (in_data),
     .in_last            (in_last),
-    .run_idle_next      (run_idle_next),
-    .run_pending_next   (run_pending_next),
+    .accept_any         (accept_any),
+    .accept_open        (accept_open),
     .read_open_next     (read_open_next),
     .packet_open        (packet_open),
-    .packet_open_next   (packet_open_next),
     .packet_error       (packet_error),
+    .command_taken      (command_taken),
     .command_valid      (command_valid),
     .command_replica    (command_replica),
     .command_index      (command_index),
@@ -358,8 +369,9 @@ module rxa_tile
 
   rxa_stream_out u_stream_out (
     .clk               (core_clk),
-    .rst               (core_rst),
+    .rst               (unit_rst[5]),
     .test_mode         (test_mode),
+    .command_taken     (command_taken),
     .command_valid     (command_valid),
     .command_replica   (command_replica),
     .command_index     (command_index),
@@ -405,7 +417,7 @@ module rxa_tile
 
   rxa_arbiter u_arbiter (
     .clk           (core_clk),
-    .rst           (core_rst),
+    .rst           (unit_rst[6]),
     .request_valid (row_req_valid),
     .request_row   (row_req_row),
     .request_slice (row_req_slice),
@@ -417,7 +429,7 @@ module rxa_tile
 
   rxa_coupling_store u_store (
     .clk             (core_clk),
-    .rst             (core_rst),
+    .rst             (unit_rst[7]),
     .test_mode       (test_mode),
     .arbiter_enable  (arbiter_enable),
     .arbiter_address (arbiter_address),
