@@ -65,6 +65,7 @@ module rxa_run_control
   logic [PARTITIONS-1:0]        stall_q;
   logic [PARTITIONS-1:0]        seen_busy;
   logic [PARTITIONS-1:0][STEP_W-1:0] part_steps;
+  logic [PARTITIONS-1:0]        part_room;
   logic [1:0][STEP_W-1:0]       pair_fewest;
   logic [1:0][STEP_W-1:0]       pair_most;
   logic [STEP_W-1:0]            fewest_steps;
@@ -200,12 +201,15 @@ module rxa_run_control
     end
   end
 
-  // Completed steps of each partition, held at the effective length
+  // Completed steps of each partition, held at the effective length. The
+  // compare is registered, since steps are at least 64 cycles apart and a
+  // stop never sets the length below a partition's count.
   always_ff @(posedge clk) begin
     for (int q = 0; q < PARTITIONS; q++) begin
+      part_room[q] <= (part_steps[q] < effective_steps);
       if (rst || run_begin) begin
         part_steps[q] <= '0;
-      end else if (step_done_q[q] && (part_steps[q] < effective_steps)) begin
+      end else if (step_done_q[q] && part_room[q]) begin
         part_steps[q] <= part_steps[q] + STEP_W'(1);
       end
     end
