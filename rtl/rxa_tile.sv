@@ -72,13 +72,17 @@ module rxa_tile
   assign fab_rst = !fab_rst_sync_n;
 
   // Each unit takes its own register of the synchronised core reset, one
-  // cycle later, so no single net carries the reset across the tile.
+  // cycle later, so no single net carries the reset across the tile. The
+  // registers are kept, since synthesis would otherwise merge them into one.
   localparam int UNITS = 8;
 
-  (* keep *) logic [UNITS-1:0] unit_rst;
+  logic [UNITS-1:0] unit_rst;
 
-  always_ff @(posedge core_clk) begin
-    unit_rst <= {UNITS{!core_rst_sync_n}};
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit_reset
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      unit_rst[u] <= !core_rst_sync_n;
+    end
   end
 
   // ==========================================================================
