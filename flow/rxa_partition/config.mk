@@ -77,10 +77,6 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP
 # at the slow corner, against 132 ps with the builder's own choice.
 export CTS_CLUSTER_SIZE       = 30
 export CTS_CLUSTER_DIAMETER   = 60
-# A gate's clock pin is reached about 180 ps before the registers' mean, so
-# the slice buffer gates, enabled from row_slice_valid, missed by 88 ps.
-export GATE_SKEW_STEPS        = 3
-export GATE_SKEW_BUFFER       = BUFx4_ASAP7_75t_L
 export CLOCK_TRUNK_LAYERS     = M5 M6
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_setup.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
