@@ -57,7 +57,7 @@ selection     two candidates in one group whose priorities differ only in
 3. Results
 ==========
 
-The results below come from commit 123d0e7.
+The results below come from commit 86fca09.
 
 ======================== ==================== =========================
 Figure                   Measured             Bound
@@ -65,22 +65,19 @@ Figure                   Measured             Bound
 trials per cycle         128.0                at least 128 (goal)
 stall rate, random run   16.7%                reported
 simulation time, 11 runs 14.3 s               under 40 s
-mutants caught, all      29 of 30 (96.7%)     at least 85%
+mutants caught, all      30 of 30 (100%)      at least 85%
 mutants caught, control  17 of 20 (85%)       at least 70%
 ======================== ==================== =========================
 
 4. Surviving mutants
 ====================
 
-Four mutants of the draw survive. None of them changes anything that the
+Three mutants of the draw survive. None of them changes anything that the
 ports can show, for the reasons below, so no test can catch them.
 
 ============================== ================================================
 Mutant                         Reason
 ============================== ================================================
-arbiter, bit 0 of the          Two partitions that meet on one bank never share
-round-robin rank stuck at 1    a rank, so the stuck bit turns a strict compare
-                               into a non-strict one with the same result
 register decode, ``mapped``    The AHB slave answers every unmapped word with
 of the ladder and map blocks   ERROR itself and passes only mapped words to the
 stuck at 1                     core domain, where the decode is already high
@@ -91,6 +88,11 @@ reset of a pending temperature The register has no reset of its own, and every
 set's clock gate lost          temperature set rewrites all eight entries
                                before the set is marked valid
 ============================== ================================================
+
+A fourth survivor of an earlier draw, a stuck bit in the arbiter's
+round-robin rank, was shown to change no result, because two partitions that
+meet on one bank never share a rank. The arbiter was restructured for timing
+since, and that mutant no longer exists.
 
 5. Not yet run
 ==============

@@ -1127,6 +1127,7 @@ def test_errors():
     bench.label("packet errors")
     bench.load_rows(problem[0])
     bench.load_replicas(problem, random_states(rng))
+    bench.drain()
     bench.status()
     bench.packet([0x07 << 120, 1, 2])
     bench.drain()
