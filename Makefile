@@ -34,7 +34,9 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 .PHONY: all ci ci-model ci-signoff ci-flow early early-partition early-tile validate \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
-        partition-image tile-synth clean-partition clean-tile
+        partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
+        partition-route partition-final partition-eco partition-timing-views partition-views partition-rules partition-clock \
+        partition-signoff
 
 all: ci-flow
 
@@ -82,6 +84,115 @@ clean-partition:
 	rm -rf $(BUILD)/flow/rxa_partition
 
 # ----------------------------------------------------------------------------
+# Partition to GDS and hand-off views
+# ----------------------------------------------------------------------------
+# The routed partition is built in a work area of its own, beside the placed
+# one that CI reads. These runs are meant for NUM_CORES=6.
+PART_HOME    = $(BUILD)/flow_part
+PART_RESULTS = $(PART_HOME)/results/asap7/rxa_partition/base
+PART_REPORTS = $(PART_HOME)/reports/asap7/rxa_partition/base
+PART_ECO     = $(PART_HOME)/results/asap7/rxa_partition/eco
+PART_VIEWS   = $(PART_HOME)/views
+PART_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk WORK_HOME=$(PART_HOME)
+PART_LEFS    = $(KIT_LEFS) $(foreach vt,SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# A changed hook removes the first database of its stage, and ORFS then
+# rebuilds that stage and every later one. ORFS itself rebuilds everything
+# from synthesis when config.mk changes.
+PART_FLOORPLAN_HOOKS = $(addprefix flow/,rxa_partition/outline.tcl rxa_partition/pins.tcl \
+                         rxa_partition/floorplan.tcl rxa_partition/pdn.tcl lib/scan_replace.tcl)
+PART_PLACE_HOOKS     = $(addprefix flow/,rxa_partition/place.tcl lib/padding.tcl lib/scan_stitch.tcl)
+PART_CTS_HOOKS       = $(addprefix flow/,rxa_partition/clock_setup.tcl rxa_partition/clock_repair.tcl \
+                         lib/scan_order.tcl)
+PART_ROUTE_HOOKS     = $(addprefix flow/,rxa_partition/route_setup.tcl lib/clock_layers.tcl)
+
+$(PART_HOME)/floorplan.stamp: $(PART_FLOORPLAN_HOOKS)
+	mkdir -p $(PART_RESULTS)
+	rm -f $(PART_RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(PART_HOME)/place.stamp: $(PART_PLACE_HOOKS)
+	mkdir -p $(PART_RESULTS)
+	rm -f $(PART_RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(PART_HOME)/cts.stamp: $(PART_CTS_HOOKS)
+	mkdir -p $(PART_RESULTS)
+	rm -f $(PART_RESULTS)/4_1_cts.odb
+	touch $@
+
+$(PART_HOME)/route.stamp: $(PART_ROUTE_HOOKS)
+	mkdir -p $(PART_RESULTS)
+	rm -f $(PART_RESULTS)/5_1_grt.odb
+	touch $@
+
+PART_STAMPS = $(addprefix $(PART_HOME)/,floorplan.stamp place.stamp cts.stamp route.stamp)
+
+partition-cts: $(PART_STAMPS)
+	$(PART_ORFS) cts
+
+partition-grt: $(PART_STAMPS)
+	$(PART_ORFS) grt
+
+partition-route: $(PART_STAMPS)
+	$(PART_ORFS) route
+
+partition-final: $(PART_STAMPS)
+	$(PART_ORFS) finish
+
+# The ECO stage repairs what sign-off finds on the routed database and is
+# written as the fill stage of the variant eco, so ORFS makes its final
+# report, netlist and GDS as for any other variant.
+$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/6_final.odb flow/rxa_partition/eco.tcl flow/lib/padding.tcl
+	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rxa_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_ODB=$(PART_RESULTS)/6_final.odb ECO_SDC=$(PART_RESULTS)/6_final.sdc
+	test -s $@
+
+$(PART_ECO)/6_final.gds: $(PART_ECO)/6_1_fill.odb
+	$(PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+partition-eco: partition-final
+	$(MAKE) $(PART_ECO)/6_final.gds
+
+# Each timing view is written in a session with its corner alone, since
+# with several corners loaded every view gets the slow clock-to-output.
+# PART_VIEW_ODB may name an earlier stage for the tile's first floorplan;
+# such views rest on placement estimates and have no SPEF or GDS.
+PART_VIEW_ODB ?= $(PART_ECO)/6_final.odb
+PART_VIEW_RUN  = $(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rxa_partition/views.tcl \
+                   VIEW_ODB=$(PART_VIEW_ODB) VIEW_DIR=$(PART_VIEWS) \
+                   VIEW_SDC=$(CURDIR)/flow/sdc/rxa_partition_func.sdc CORNERS=
+
+partition-timing-views:
+	mkdir -p $(PART_VIEWS)
+	$(PART_VIEW_RUN) CORNER=WC VIEW_CORNER=slow RUN_LOG_NAME_STEM=views_slow VIEW_LEF=$(PART_VIEWS)/rxa_partition.lef
+	$(PART_VIEW_RUN) CORNER=TC VIEW_CORNER=typical RUN_LOG_NAME_STEM=views_typical VIEW_LEF=
+	$(PART_VIEW_RUN) CORNER=BC VIEW_CORNER=fast RUN_LOG_NAME_STEM=views_fast VIEW_LEF=
+	for corner in slow typical fast; do test -s $(PART_VIEWS)/rxa_partition_$$corner.lib || exit 1; done
+	test -s $(PART_VIEWS)/rxa_partition.lef && test -s $(PART_VIEWS)/rxa_partition.v
+	cp $(PART_VIEW_ODB) $(PART_VIEWS)/rxa_partition.odb
+	cp $(PART_RESULTS)/1_2_yosys.v $(PART_VIEWS)/rxa_partition_synth.v
+
+partition-views: partition-eco
+	$(MAKE) partition-timing-views
+	cp $(PART_ECO)/6_final.gds $(PART_VIEWS)/rxa_partition.gds
+
+# Insertion delay and skew of core_clk at the partition's registers.
+partition-clock:
+	mkdir -p $(PART_REPORTS)
+	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
+	  FIGURES_ODB=$(PART_ECO)/6_final.odb FIGURES_REPORT=$(PART_REPORTS)/clock.txt
+
+# Padding and clock trunk layers of the final layout.
+partition-rules:
+	mkdir -p $(PART_REPORTS)
+	$(PYTHON) scripts/check_rules.py $(PART_ECO)/6_final.def --lef $(PART_LEFS) \
+	  --clock core_clk --layers M5 M6 --json $(PART_REPORTS)/rules.json
+
+partition-signoff: partition-views
+	$(SIGNOFF_RUN) signoff/rxa_partition.toml --out $(PART_HOME)/signoff
+
+# ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
 tile-synth:
@@ -124,3 +235,5 @@ ci-flow:
 	$(MAKE) partition-gp
 	$(MAKE) partition-check
 	$(MAKE) early-partition
+
+include flow/rxa_tile/tile.mk

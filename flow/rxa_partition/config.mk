@@ -85,5 +85,8 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 # Routing and finishing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
+# Congestion is allowed so that a global route that still overflows is
+# written with its congestion report and can be judged.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # The field macro has no layout in the kit.
 export GDS_ALLOW_EMPTY      = fake.*

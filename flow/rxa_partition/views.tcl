@@ -1,0 +1,79 @@
+# ============================================================================
+# views.tcl : partition timing view, parasitics and abstract, one corner
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_ODB)
+
+set view_dir $::env(VIEW_DIR)
+set corner   $::env(VIEW_CORNER)
+file mkdir $view_dir
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# write_timing_model counts the port driving cell into every arc, which the
+# tile would count again, so the committed SDC is read without it.
+set source [open $::env(VIEW_SDC)]
+set kept {}
+foreach line [split [read $source] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    lappend kept $line
+  }
+}
+close $source
+set view_sdc [file join $view_dir rxa_partition.sdc]
+set sink [open $view_sdc w]
+puts $sink [join $kept "\n"]
+close $sink
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The kit has one set of extraction rules, so every corner's SPEF comes from
+# the same rules. The SPEF is read after the SDC, since a load set after it
+# is timed wrongly. A database without signal wires (a view for the tile's
+# early floorplan) is timed from placement estimates and gets no SPEF.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $view_dir rxa_partition_${corner}.spef]
+  write_spef $spef
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+  utl::warn FLW 981 "No signal wires: the $corner view rests on placement estimates."
+}
+
+report_checks -path_delay max -digits 1 > [file join $view_dir rxa_partition_${corner}_setup.txt]
+report_checks -path_delay min -digits 1 > [file join $view_dir rxa_partition_${corner}_hold.txt]
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+# The tile's tree drives the clock pin, so the view starts at the pin.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name rxa_partition_$corner [file join $view_dir rxa_partition_${corner}.lib]
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+if {$::env(VIEW_LEF) ne ""} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  write_verilog -remove_cells [find_physical_only_masters] [file join $view_dir rxa_partition.v]
+}
