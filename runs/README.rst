@@ -19,11 +19,19 @@ P3  n/r       partition  global place   -137      -23.1      n/a  n/a      n/a n
 P4  n/r       partition  global place   -22.7     -1.41      n/a  n/a      n/a n/a
 P5  n/r       partition  global place   -49.6     -11.2      n/a  n/a      n/a n/a
 P6  4248609   partition  global place   -17.6     -1.36      n/a  n/a      n/a 3,378
+C1  n/r       partition  clock tree     -80       -0.47      stop n/a      n/a n/a
+C2  n/r       partition  global route   -86       -0.52      +8.0 2,800    n/a n/a
+C5  77eae8c   partition  global route   -82       -0.56      +5.9 1,424    n/a n/a
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
 between them, so their figures are approximate and their commits were not
 recorded (n/r). Areas marked n/a were not recorded.
+
+From C1 on, timing is at the slow corner and hold at the fast corner with
+propagated clocks and placement estimates, after repair. The overflow of a
+global route is the number of overflowing routing cells. C1 stopped in hold
+repair at the buffer limit, and C1 and C2 ran from uncommitted hooks.
 
 2. Records
 ==========
@@ -36,4 +44,8 @@ Record                           Decision
 partition_trial_placement.rst    RTL restructured for the update and selection
                                  stages; area script for ABC; macro columns kept
                                  evenly spaced
+partition_clock_route.rst        scan chains regrouped by leaf clock net after
+                                 the tree; reset budget of 600 ps in the
+                                 partition; gate clock delay withdrawn; global
+                                 route overflow east of the macro columns open
 ================================ ===============================================

@@ -312,7 +312,9 @@ def main():
                        "trunk_nets": trunks, "leaf_nets": leaves, "trunk_length_um": lengths,
                        "trunk_off_layer": off_layer}, sink, indent=1)
 
-    failed = bool(padding or off_layer or not trunks)
+    if not lengths:
+        print("  no trunk wires: the layout is not routed, so the layer rule is unchecked")
+    failed = bool(padding or off_layer or not trunks or not lengths)
     print("RULES FAIL" if failed else "RULES PASS")
     return 1 if failed else 0
 
