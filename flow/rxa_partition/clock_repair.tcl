@@ -16,6 +16,9 @@ repair_timing_helper
 detailed_placement
 check_placement -verbose
 
+# Repair buffers come without supply connections.
+global_connect
+
 # ----------------------------------------------------------------------------
 # Tree figures
 # ----------------------------------------------------------------------------
