@@ -35,8 +35,41 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_messages [sta::redirect_string_end]
 puts $setup_messages
-# A scan input under its written false path leaves the first SI of its chain
-# without a check in this mode. Any other endpoint without one is a fault.
+
+# Two kinds of endpoint have no check by design. The first SI of a chain
+# follows a scan input under its written false path, and the first stage of
+# a synchroniser samples an asynchronous port, which has no clock. Any other
+# endpoint without a check is a fault.
+proc port_behind {pin} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return ""
+    }
+    set port [get_ports -quiet -of_objects $net]
+    if {$port ne ""} {
+      return [get_full_name $port]
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set pin $inputs
+  }
+  return ""
+}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+
 set unconstrained {}
 set listing 0
 foreach line [split $setup_messages "\n"] {
@@ -46,15 +79,18 @@ foreach line [split $setup_messages "\n"] {
   }
   if {$listing && [regexp {^\s+(\S+)$} $line -> pin_name]} {
     set pin [get_pins -quiet $pin_name]
-    set from_scan_port 0
-    if {$pin ne "" && [get_property $pin lib_pin_name] eq "SI"} {
-      foreach port [get_ports -quiet -of_objects [get_nets -of_objects $pin]] {
-        if {[string match scan_in* [get_name $port]]} {
-          set from_scan_port 1
-        }
+    set excused 0
+    if {$pin ne ""} {
+      set lib_pin [get_property $pin lib_pin_name]
+      set cell    [get_full_name [get_cells -of_objects $pin]]
+      set port    [port_behind $pin]
+      if {$lib_pin eq "SI"} {
+        set excused [string match scan_in* $port]
+      } elseif {$lib_pin eq "D" && [string match *sync.stage1* $cell]} {
+        set excused [expr {$port ne "" && [lsearch -exact $clock_ports $port] < 0}]
       }
     }
-    if {!$from_scan_port} {
+    if {!$excused} {
       lappend unconstrained $pin_name
     }
     continue
@@ -206,6 +242,11 @@ foreach term [$block getBTerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       }
+    }
+    # Repair may buffer a chain's links, so buffers are stepped over.
+    if {$driver ne "" && [regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm A] getNet]
+      continue
     }
     if {$driver eq "" || ![string match SDFH* [[$driver getMaster] getName]] ||
         [dict exists $seen [$driver getName]]} {
