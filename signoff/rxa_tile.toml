@@ -5,9 +5,9 @@ include = "signoff/rxa_tile.limits.toml"
 design  = "designs/rxa_tile.json"
 
 [files]
-synth = "build/flow/rxa_tile/results/asap7/rxa_tile/base/1_2_yosys.v"
-odb   = "build/flow/rxa_tile/results/asap7/rxa_tile/base/6_final.odb"
-gds   = "build/flow/rxa_tile/results/asap7/rxa_tile/base/6_final.gds"
+synth = "build/flow_tile/results/asap7/rxa_tile/base/1_2_yosys.v"
+odb   = "build/flow_tile/results/asap7/rxa_tile/base/6_final.odb"
+gds   = "build/flow_tile/results/asap7/rxa_tile/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

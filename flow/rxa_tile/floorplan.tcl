@@ -108,3 +108,6 @@ foreach entry [concat $partitions $banks] {
 # ----------------------------------------------------------------------------
 source $::env(FLOW_LIB)/reserve_tracks.tcl
 source $::env(FLOW_LIB)/scan_replace.tcl
+
+# Regions come after the scan swap, which replaces the flop instances.
+source $::env(BLOCK_DIR)/regions.tcl

@@ -2,13 +2,14 @@
 # place.tcl : tile scan chains by clock domain, after placement
 # ============================================================================
 
-# Chains 24 to 27 take the core domain's flops and chain 28 the fabric's.
-# A flop's domain is the clock port that its clock net reaches through
+# The top's chains are the scan ports that reach no partition. The last of
+# them takes the fabric domain's flops and the others the core domain's. A
+# flop's domain is the clock port that its clock net reaches through
 # buffers, inverters and clock gates. Within a domain the flops are cut into
 # bands of equal count from west to east, one band a chain. A chain snakes
 # north and south through stripes 3 um wide, so its links stay short and it
-# crosses the gap over the west partitions only once. SDFH has only QN, so
-# the data inverts at every stage.
+# crosses the middle channel only once. SDFH has only QN, so the data
+# inverts at every stage.
 set block [ord::get_db_block]
 
 proc clock_port {net} {
@@ -36,7 +37,33 @@ proc clock_port {net} {
 # ----------------------------------------------------------------------------
 # Flops by domain
 # ----------------------------------------------------------------------------
-set domains      {core_clk {24 25 26 27} fab_clk {28}}
+set top_chains {}
+foreach term [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+    continue
+  }
+  set to_partition 0
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    lappend top_chains $chain
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set to_partition 1
+    }
+  }
+  if {!$to_partition} {
+    lappend top_chains $chain
+  }
+}
+set top_chains [lsort -integer $top_chains]
+if {[llength $top_chains] < 2} {
+  utl::error FLW 980 "expected core and fabric scan chains at the top, found '$top_chains'"
+}
+set domains [list core_clk [lrange $top_chains 0 end-1] fab_clk [lrange $top_chains end end]]
+utl::info FLW 984 "Top chains: core_clk [dict get $domains core_clk], fab_clk [dict get $domains fab_clk]."
+
 set stripe_width [expr {3 * [$block getDbUnitsPerMicron]}]
 set flops [dict create core_clk {} fab_clk {}]
 foreach inst [$block getInsts] {
@@ -137,5 +164,18 @@ foreach {port chains} $domains {
   }
 }
 
-# Timing-driven placement adds buffers after the grid was connected.
+# ----------------------------------------------------------------------------
+# Region release and repair
+# ----------------------------------------------------------------------------
+# The regions have done their work once the cells are spread. They are
+# removed so that repeaters and legalisation may use any free row.
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+estimate_parasitics -placement
+repair_design
+
 global_connect

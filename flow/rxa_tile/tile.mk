@@ -35,7 +35,7 @@ TILE_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
 VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
-.PHONY: tile-views tile-floorplan tile-place tile-check tile-image tile-early-placed
+.PHONY: tile-views tile-floorplan tile-place tile-check tile-route-trial tile-ir tile-image tile-early-placed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -67,7 +67,8 @@ $(TILE_VIEWS)/rxa_partition_fast.lib: $(TILE_VIEWS)/rxa_partition_placed.odb $(T
 # floorplan scripts removes the first floorplan database, and every stage
 # after it is then rebuilt. Each stage's database stays in TILE_RESULT.
 TILE_FLOORPLAN_SCRIPTS = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/config.mk rxa_tile/outline.tcl \
-                           rxa_tile/pins.tcl rxa_tile/floorplan.tcl lib/reserve_tracks.tcl lib/scan_replace.tcl)
+                           rxa_tile/pins.tcl rxa_tile/floorplan.tcl rxa_tile/regions.tcl lib/reserve_tracks.tcl \
+                           lib/scan_replace.tcl)
 TILE_PLACE_SCRIPTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl lib/padding.tcl)
 
 $(TILE_WORK)/floorplan.stamp: $(TILE_FLOORPLAN_SCRIPTS) | tile-views
@@ -104,3 +105,17 @@ tile-image:
 tile-early-placed:
 	cd $(TILE_PROJECT) && $(SIGNOFF) run -j $(TILE_CORES) signoff/rxa_tile.toml \
 	  --early $(TILE_RESULT)/3_3_place_gp.odb --out $(TILE_WORK)/early
+
+tile-route-trial:
+	mkdir -p $(TILE_REPORT)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
+	  TRIAL_ODB=$(TILE_RESULT)/3_3_place_gp.odb TRIAL_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
+	  TRIAL_REPORT=$(TILE_REPORT)
+
+# The banks draw 8 mW each and a partition 24 mW, its eight field macros at
+# 3 mW, since the abstract carries no power of its own.
+tile-ir:
+	mkdir -p $(TILE_REPORT)
+	$(TILE_FLOW) run CORNER=TC RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
+	  IR_ODB=$(TILE_RESULT)/3_3_place_gp.odb IR_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
+	  IR_SUPPLY=0.70 "IR_MACRO_MW=fakeram_256x128 8.0 rxa_partition 24.0" IR_REPORT=$(TILE_REPORT)
