@@ -21,7 +21,7 @@ P5  n/r       partition  global place   -49.6     -11.2      n/a  n/a      n/a n
 P6  4248609   partition  global place   -17.6     -1.36      n/a  n/a      n/a 3,378
 C1  n/r       partition  clock tree     -80       -0.47      stop n/a      n/a n/a
 C2  n/r       partition  global route   -86       -0.52      +8.0 2,800    n/a n/a
-C5  77eae8c   partition  global route   -82       -0.56      +5.9 1,424    n/a n/a
+C5  77eae8c   partition  global route   -82       -0.56      +5.9 1,057    n/a 3,670
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing

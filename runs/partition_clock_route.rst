@@ -69,7 +69,9 @@ macro pins and the shared logic. With M5 straps at 1.35 um, density 0.62
 and the platform's 25% reserve it overflowed in 2,800 cells. M5 at 2.7 um
 with extra straps only over the macro columns did not change that. Density
 0.56 with a 10% reserve on M3 to M6 (20% on M2) left 1,424 cells and 1,821
-tracks of overflow after five passes, and the router did not converge.
+tracks of overflow after five passes. With congestion allowed, the passes
+after repair brought it to 1,057 cells and 1,769 tracks, still falling
+slowly when the run was stopped after 20 minutes of global routing.
 
 3. Result
 =========
@@ -85,9 +87,9 @@ setup TNS             -0.47 ns     -0.52 ns     -0.56 ns
 failing endpoints     9            9            21
 hold WNS              stopped      +8.0 ps      +5.9 ps
 hold buffers          5,238        1,583        2,277
-register spread, slow 132 ps       95 ps        n/m
-insertion, slow       433 ps       432 ps       n/m
-global route          not reached  overflow     overflow
+register spread, slow 132 ps       95 ps        134 ps
+insertion, slow       433 ps       432 ps       453 ps
+global route          not reached  overflow     1,057 cells
 ===================== ============ ============ ============
 
 4. Unchecked and open
