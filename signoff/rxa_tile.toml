@@ -48,6 +48,15 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The scan ports keep the shift budget in mode func too, where their paths
+# are false. With the partition's timing view loaded, its scan pins make the
+# partitions' chain inputs timed endpoints, which need a port entry.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------

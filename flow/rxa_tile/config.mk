@@ -64,9 +64,9 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY         = 0.55
 # Timing-driven placement is off, and ports get no buffers before it. Both
-# would add cells that belong to no region, and those cells never settled
-# (overflow 0.2 to 0.8 after 1,500 iterations). The placement hook repairs
-# once the regions are removed.
+# add cells that belong to no region, which global placement can only put
+# outside both regions. The placement hook repairs once the regions are
+# removed.
 export GPL_TIMING_DRIVEN     = 0
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
