@@ -32,7 +32,7 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
                      $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
                      $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 
-.PHONY: all ci ci-model ci-signoff ci-flow early early-partition early-tile validate \
+.PHONY: all ci ci-model ci-xcheck ci-signoff ci-flow early early-partition early-tile validate \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
         partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
         partition-route partition-final partition-eco partition-timing-views partition-views partition-rules partition-clock \
@@ -222,10 +222,13 @@ validate:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-model ci-signoff ci-flow early-tile
+ci: ci-model ci-xcheck ci-signoff ci-flow early-tile
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
+
+ci-xcheck:
+	sh tests/xcheck/run.sh
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/rxa_partition.toml --only lock,design,bench --out $(BUILD)/signoff/ci_partition
