@@ -178,4 +178,9 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 
+# Placement ran without timing, so setup is repaired once here, before the
+# flow's own repair after the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+
 global_connect
