@@ -22,6 +22,10 @@ P6  4248609   partition  global place   -17.6     -1.36      n/a  n/a      n/a 3
 C1  n/r       partition  clock tree     -80       -0.47      stop n/a      n/a n/a
 C2  n/r       partition  global route   -86       -0.52      +8.0 2,800    n/a n/a
 C5  77eae8c   partition  global route   -82       -0.56      +5.9 1,057    n/a 3,670
+T0  76693b1   tile       global place   -396      -60.9      n/a  117,768  n/a 5,870
+T1  n/r       tile       global place   -927      -356       n/a  n/r      n/a n/a
+T2  6930c89   tile       global place   -243      -102.6     n/a  166,757  n/a 6,283
+T3  135db76   tile       global place   0.0       0.0        n/a  n/r      n/a 6,291
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
@@ -32,6 +36,10 @@ From C1 on, timing is at the slow corner and hold at the fast corner with
 propagated clocks and placement estimates, after repair. The overflow of a
 global route is the number of overflowing routing cells. C1 stopped in hold
 repair at the buffer limit, and C1 and C2 ran from uncommitted hooks.
+
+The tile's overflow is the total overflow reported by the global router
+after two congestion iterations. Runs T1 to T3 used top RTL ahead of its
+commit. T1 left cells over the banks and was not routed.
 
 2. Records
 ==========
@@ -48,4 +56,7 @@ partition_clock_route.rst        scan chains regrouped by leaf clock net after
                                  the tree; reset budget of 600 ps in the
                                  partition; gate clock delay withdrawn; global
                                  route overflow east of the macro columns open
+tile_trial_placement.rst         top logic in a west region and a store fence;
+                                 stream pins on the middle channel; setup
+                                 repaired after placement
 ================================ ===============================================

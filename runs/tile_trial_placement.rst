@@ -1,5 +1,5 @@
 ===============================
-Tile Trial Placement (T0 to T2)
+Tile Trial Placement (T0 to T3)
 ===============================
 
 1. Runs
@@ -7,12 +7,14 @@ Tile Trial Placement (T0 to T2)
 
 The tile (563.3 x 135.5 um, partition abstract placed four times, eight
 banks in four pairs, middle channel of 11.88 um) was placed through global
-placement at 937 ps at SS and global-routed on M2 to M7 with the flow's 30
-congestion iterations. The commands were ``make tile-place``,
-``make tile-route-trial``, ``make tile-check`` and ``make tile-image`` on 6
+placement at 937 ps at SS and global-routed on M2 to M7. The commands were
+``make tile-place``, ``make tile-check``, ``make tile-image`` and
+``signoff run signoff/rxa_tile.toml --early`` on the placed database, on 6
 threads. T0 is the placement of commit 76693b1. T1 and T2 used the top RTL
 as it stood in the working tree during the run, with nine top scan chains,
-so their figures are estimates until that RTL is committed.
+so their figures are estimates until that RTL is committed. T2 was placed
+with the scripts of commit 6930c89, and T3, which adds a setup repair after
+placement, with those of commit 135db76.
 
 2. Cause
 ========
@@ -70,26 +72,99 @@ unconstrained endpoint.
 =========
 
 The figures before and after are listed below. Overflow is in global-route
-edges, from the flow's 30 congestion iterations.
+edges after two congestion iterations, as in the earlier tile runs, since
+the flow's 30 iterations take longer than an hour on these placements.
+Cells are counted from their placed origins.
 
-========================== ============ ============ ============
-Figure                     T0           T1           T2
-========================== ============ ============ ============
-cells in west column       4,499        20           TBD
-cells in west channel      4,687        323          TBD
-cells over banks           159          14,647       TBD
-nets at cut x = 120 um     768          n/r          TBD
-overflow M2                TBD          n/r          TBD
-overflow M3                TBD          n/r          TBD
-overflow M4                TBD          n/r          TBD
-overflow M5                TBD          n/r          TBD
-overflow M6                TBD          n/r          TBD
-overflow total             TBD          n/r          TBD
-placed WNS                 -396 ps      -927 ps      TBD
-placed TNS                 -60.9 ns     -356 ns      TBD
-========================== ============ ============ ============
+=========================== ============ ============ ============
+Figure                      T0           T1           T2
+=========================== ============ ============ ============
+cells in west column        4,499        20           1,661
+cells in west channel       4,687        323          109
+cells over west partitions  71           1,483        1,028
+cells over banks            159          14,647       1,258
+netlist nets column-store   538          n/r          663
+route nets at x = 120 um    768          n/r          726
+of which over partitions    286          n/r          428
+overflow M2                 52,459       n/r          89,625
+overflow M3                 15,149       n/r          22,341
+overflow M4                 35,784       n/r          36,954
+overflow M5                 1,359        n/r          2,037
+overflow M6                 12,913       n/r          15,323
+overflow M7                 104          n/r          477
+overflow total              117,768      n/r          166,757
+placed WNS                  -396 ps      -927 ps      -243 ps
+placed TNS                  -60.9 ns     -356 ns      -102.6 ns
+=========================== ============ ============ ============
+
+The placed picture (``tile_placed.png``) is of T2. T3 differs from it only
+in cell sizes and 17 buffers. The regions did what they were meant to do: the channel is empty of logic
+and every named unit sits in its region. Routing did not improve. The cells
+over the partitions and banks in T2 are the 2,332 buffers that
+``repair_design`` adds after the regions are removed, placed on the straight
+line of their nets and not yet legalised, so their nets are routed over the
+partitions. The nets between the column and the store rose from 538 to 663,
+because the readout stream's port registers (two entries of 132 bits,
+unnamed after flattening) stay at the ports while their load multiplexers
+join the store, so each output bit crosses the channel twice. A labelling by
+majority of neighbours was tried outside the flow and gave 683.
+
+The worst paths of T2 at SS, after ``repair_design`` on placement
+parasitics, are listed below.
+
+============================== ================================== ======== =========
+Start                          End                                Slack    Endpoints
+============================== ================================== ======== =========
+``unit_rst[3]``                ``u_exchange.g_ladder[*].t_entry`` -243 ps  210
+``u_run_control.state[1]``     ``u_exchange.position_map``        -205 ps  149
+``u_run_control.state[1]``     ``u_exchange`` ladder gate enables -128 ps  30
+``u_arbiter`` queue head valid ``u_arbiter.head_pointer``         -127 ps  8
+``u_run_control.state[1]``     ``u_run_control.stop_q``           -104 ps  1
+============================== ================================== ======== =========
+
+The worst path ran from the reset register through four wire buffers of
+about 40 ps each, a chain of five BUFx2 cells from synthesis (465 ps) and a
+NOR2 into a net of six wire buffers to the ladder registers. The register
+crossing meets its 937 ps bound with 571 ps to spare, and the fabric and
+stream ports meet their budgets. These paths were long only because
+placement ran without timing. In T3 ``repair_timing`` after the repair
+resized 350 cells (218 of them to SLVT) and added 17 buffers, which closed
+all 1,577 failing endpoints:
+
+.. code-block:: text
+
+       0* |  0 | 350 |  0 | ... |  -242.675 | -13094.5 | -102616.8 | 1577
+    final |  0 | 350 | 17 | ... |     0.029 | -10000.0 |       0.0 |    0
+   [INFO RSZ-0051] Resized 350 instances: 132 up, 0 up match, 0 down, 218 VT
+
+The placed check of T3 gives WNS 0.0 ps and TNS 0.0 ns at SS, an SLVT share
+of 8.4% (4,090 of 48,480 cells), eight core chains of 828 to 832 flip-flops
+and a fabric chain of 96, and no fault. The early sign-off run on T2 gave
+SIGNOFF PARTIAL once the scan ports had a port entry for mode func.
 
 5. Unchecked and open
 =====================
 
-TBD
+- The global route figures are from two congestion iterations. At that
+  setting the router leaves nets on their first pattern routes over the
+  partitions, so the over-partition counts overstate the need. A 30-iteration
+  route of T0 was started and did not finish in time.
+- The repair buffers must be legalised (or repair deferred to the flow's
+  resize stage) before global route is judged on the placed tile.
+- The region labelling must keep a register's load multiplexers with the
+  register. A min-cut labelling between the two regions is the next step.
+- Timing-driven placement is off for the tile, and T3's timing rests on
+  placement parasitics with unlegalised buffers.
+- The partition's pins alternate M4 and M6. In the mirrored copies (MX,
+  R180) the M6 pins fall off the tile's M6 grid. A mirrored copy keeps a
+  layer on grid only when the partition height is an odd multiple of half
+  that layer's pitch. The height of 61.56 um is one for M4 (0.048 um) but
+  not for M6 (0.064 um), and no height is one for both. Putting every
+  partition pin on M4 fixes it in the partition's flow.
+- The placed check's chain lengths read 0 on T2, where repair had buffered
+  the chain ends. The check now steps over buffers.
+- The static IR drop estimate of the top grid (``make tile-ir``) was not
+  run.
+- ``make tile-synth`` in the Makefile still builds in ``build/flow/rxa_tile``,
+  while the tile flow and the sign-off configuration use
+  ``build/flow_tile``.
