@@ -137,10 +137,26 @@ all 1,577 failing endpoints:
     final |  0 | 350 | 17 | ... |     0.029 | -10000.0 |       0.0 |    0
    [INFO RSZ-0051] Resized 350 instances: 132 up, 0 up match, 0 down, 218 VT
 
+T3 was then legalised with ``detailed_placement`` in a separate session and
+global-routed with two iterations. The total overflow was 121,118 (M2
+44,976, M3 18,834, M4 33,530, M5 4,514, M6 18,312, M7 952), against 117,768
+for T0. The channel now carries 507 nets at x = 120 um, which fills it, and
+205 still go over the partitions. On global-route parasitics WNS was
+-248 ps, because those 205 nets take the overflowing path. The remaining
+overflow lies over the west partitions (21,362) and between the banks
+(6,864).
+
 The placed check of T3 gives WNS 0.0 ps and TNS 0.0 ns at SS, an SLVT share
 of 8.4% (4,090 of 48,480 cells), eight core chains of 828 to 832 flip-flops
-and a fabric chain of 96, and no fault. The early sign-off run on T2 gave
-SIGNOFF PARTIAL once the scan ports had a port entry for mode func.
+and a fabric chain of 96, and no fault. The early sign-off run gave SIGNOFF PARTIAL on T2 and on T3
+once the scan ports had a port entry for mode func:
+
+.. code-block:: text
+
+   PASS  constrained  19 of 19 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF PARTIAL rxa_tile (not signed off): 5 passed
 
 5. Unchecked and open
 =====================
@@ -149,8 +165,9 @@ SIGNOFF PARTIAL once the scan ports had a port entry for mode func.
   setting the router leaves nets on their first pattern routes over the
   partitions, so the over-partition counts overstate the need. A 30-iteration
   route of T0 was started and did not finish in time.
-- The repair buffers must be legalised (or repair deferred to the flow's
-  resize stage) before global route is judged on the placed tile.
+- The channel is full once the buffers are legal. The next run must cut the
+  crossing nets from 663 to below about 500, first by keeping the readout
+  port registers' load multiplexers with the registers.
 - The region labelling must keep a register's load multiplexers with the
   register. A min-cut labelling between the two regions is the next step.
 - Timing-driven placement is off for the tile, and T3's timing rests on
@@ -163,8 +180,11 @@ SIGNOFF PARTIAL once the scan ports had a port entry for mode func.
   partition pin on M4 fixes it in the partition's flow.
 - The placed check's chain lengths read 0 on T2, where repair had buffered
   the chain ends. The check now steps over buffers.
-- The static IR drop estimate of the top grid (``make tile-ir``) was not
-  run.
+- The static IR drop of the top grid was not measured. OpenROAD's analysis
+  of the placed tile (banks at 8 mW, partitions at 24 mW, fed on every M9
+  strap) stopped first on cells off their rows (PSM-0069) and, after
+  legalisation, on the resistance map (PSM-0021), so the script was not
+  kept.
 - ``make tile-synth`` in the Makefile still builds in ``build/flow/rxa_tile``,
   while the tile flow and the sign-off configuration use
   ``build/flow_tile``.

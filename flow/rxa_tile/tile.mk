@@ -35,7 +35,7 @@ TILE_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
 VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
-.PHONY: tile-views tile-floorplan tile-place tile-check tile-route-trial tile-ir tile-image tile-early-placed
+.PHONY: tile-views tile-floorplan tile-place tile-check tile-route-trial tile-image tile-early-placed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -111,11 +111,3 @@ tile-route-trial:
 	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 	  TRIAL_ODB=$(TILE_RESULT)/3_3_place_gp.odb TRIAL_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
 	  TRIAL_REPORT=$(TILE_REPORT)
-
-# The banks draw 8 mW each and a partition 24 mW, its eight field macros at
-# 3 mW, since the abstract carries no power of its own.
-tile-ir:
-	mkdir -p $(TILE_REPORT)
-	$(TILE_FLOW) run CORNER=TC RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/ir_estimate.tcl RUN_LOG_NAME_STEM=ir_estimate \
-	  IR_ODB=$(TILE_RESULT)/3_3_place_gp.odb IR_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
-	  IR_SUPPLY=0.70 "IR_MACRO_MW=fakeram_256x128 8.0 rxa_partition 24.0" IR_REPORT=$(TILE_REPORT)
