@@ -36,8 +36,8 @@ capacity. The figure of 34 came from the earlier run with the channel
 keep-out, routed with two congestion iterations. With so few iterations the
 router keeps its first pattern routes over the partitions, where no
 horizontal layer is free, while the channel still has room (295 nets in the
-channel, 386 over the partitions). The power straps and the reserved M7
-tracks take no more than their share of M6 in the channel.
+channel, 386 over the partitions). The two M6 strap pairs in the channel
+take about 23 of its 182 M6 tracks, and the reserved tracks are on M7 only.
 
 3. Fix
 ======
@@ -98,13 +98,13 @@ placed TNS                  -60.9 ns     -356 ns      -102.6 ns
 =========================== ============ ============ ============
 
 The placed picture (``tile_placed.png``) is of T2. T3 differs from it only
-in cell sizes and 17 buffers. The regions did what they were meant to do: the channel is empty of logic
-and every named unit sits in its region. Routing did not improve. The cells
+in cell sizes and 17 buffers. The regions did what they were meant to do:
+the channel is empty of logic and every named unit sits in its region. Routing did not improve. The cells
 over the partitions and banks in T2 are the 2,332 buffers that
 ``repair_design`` adds after the regions are removed, placed on the straight
 line of their nets and not yet legalised, so their nets are routed over the
-partitions. The nets between the column and the store rose from 538 to 663,
-because the readout stream's port registers (two entries of 132 bits,
+partitions. The nets between the column and the store rose from 538 to 663
+on the newer RTL, because the readout stream's port registers (two entries of 132 bits,
 unnamed after flattening) stay at the ports while their load multiplexers
 join the store, so each output bit crosses the channel twice. A labelling by
 majority of neighbours was tried outside the flow and gave 683.
@@ -148,8 +148,9 @@ overflow lies over the west partitions (21,362) and between the banks
 
 The placed check of T3 gives WNS 0.0 ps and TNS 0.0 ns at SS, an SLVT share
 of 8.4% (4,090 of 48,480 cells), eight core chains of 828 to 832 flip-flops
-and a fabric chain of 96, and no fault. The early sign-off run gave SIGNOFF PARTIAL on T2 and on T3
-once the scan ports had a port entry for mode func:
+and a fabric chain of 96, and no fault. The early sign-off run gave
+SIGNOFF PARTIAL on T2 and on T3 once the scan ports had a port entry for
+mode func:
 
 .. code-block:: text
 
@@ -166,10 +167,9 @@ once the scan ports had a port entry for mode func:
   partitions, so the over-partition counts overstate the need. A 30-iteration
   route of T0 was started and did not finish in time.
 - The channel is full once the buffers are legal. The next run must cut the
-  crossing nets from 663 to below about 500, first by keeping the readout
-  port registers' load multiplexers with the registers.
-- The region labelling must keep a register's load multiplexers with the
-  register. A min-cut labelling between the two regions is the next step.
+  crossing nets from 663 to below about 500. The region labelling must keep
+  a register's load multiplexers with the register, for example by a
+  min-cut labelling between the two regions.
 - Timing-driven placement is off for the tile, and T3's timing rests on
   placement parasitics with unlegalised buffers.
 - The partition's pins alternate M4 and M6. In the mirrored copies (MX,
