@@ -70,8 +70,8 @@ and the platform's 25% reserve it overflowed in 2,800 cells. M5 at 2.7 um
 with extra straps only over the macro columns did not change that. Density
 0.56 with a 10% reserve on M3 to M6 (20% on M2) left 1,424 cells and 1,821
 tracks of overflow after five passes. With congestion allowed, the passes
-after repair brought it to 1,057 cells and 1,769 tracks, still falling
-slowly when the run was stopped after 20 minutes of global routing.
+after repair held it between 1,057 and 1,181 cells (1,769 to 1,423 tracks),
+and the run was stopped after 31 minutes of global routing.
 
 3. Result
 =========
