@@ -507,7 +507,10 @@ channel and the top. The partition takes 350 ps of the cycle at its outputs
 and 300 ps at its inputs, so its own constraints carry an output delay of
 587 ps and an input delay of 637 ps. The top then has 587 ps from a partition
 output to its own register and 637 ps from its register to a partition input,
-wire included. The field read data (``mem_rdata`` and ``mem_rvalid``) leaves
+wire included. The partition's reset input ``core_rst_n`` keeps 600 ps,
+because it is ORed into every clock gate's enable and a gate's clock arrives
+about 180 ps ahead of the registers' clock. The top therefore has 337 ps to
+deliver it. The field read data (``mem_rdata`` and ``mem_rvalid``) leaves
 the macros through two selection levels and takes 500 ps, which the top can
 afford because loads and readouts are not on the row loop.
 
