@@ -31,12 +31,14 @@ router's 25% derating. Of the 768, 538 are nets of the synthesised netlist
 with pins both in the column and at the store. The rest were local nets of
 the logic placed in the channel.
 
-The channel's M6 carried 117 nets at the cut in T0, close to its derated
-capacity. The figure of 34 came from the earlier run with the channel
-keep-out, routed with two congestion iterations. With so few iterations the
-router keeps its first pattern routes over the partitions, where no
-horizontal layer is free, while the channel still has room (295 nets in the
-channel, 386 over the partitions). The two M6 strap pairs in the channel
+The channel's M6 carried 117 nets at the cut in T0 after two congestion
+iterations and 143 after the flow's 30, close to its derated capacity. The
+figure of 34 came from the earlier run with the channel keep-out, routed
+with two iterations, in which the channel held only 295 nets and 386 went
+over the partitions although the channel still had room. That run was not
+repeated with 30 iterations. On T0 the 30 iterations changed little (total
+overflow 115,946 against 117,768, and 483 nets in the channel against 482),
+so the channel is simply full there. The two M6 strap pairs in the channel
 take about 23 of its 182 M6 tracks, and the reserved tracks are on M7 only.
 
 3. Fix
@@ -73,7 +75,9 @@ unconstrained endpoint.
 
 The figures before and after are listed below. Overflow is in global-route
 edges after two congestion iterations, as in the earlier tile runs, since
-the flow's 30 iterations take longer than an hour on these placements.
+the flow's 30 iterations took more than an hour on these placements and
+changed the total by 2% on T0 (M2 74,223, M3 20,843, M4 14,112, M5 1,619,
+M6 4,874, M7 275).
 Cells are counted from their placed origins.
 
 =========================== ============ ============ ============
@@ -162,10 +166,8 @@ mode func:
 5. Unchecked and open
 =====================
 
-- The global route figures are from two congestion iterations. At that
-  setting the router leaves nets on their first pattern routes over the
-  partitions, so the over-partition counts overstate the need. A 30-iteration
-  route of T0 was started and did not finish in time.
+- The global route figures of T2 and T3 are from two congestion
+  iterations. Only T0 was also routed with 30.
 - The channel is full once the buffers are legal. The next run must cut the
   crossing nets from 663 to below about 500. The region labelling must keep
   a register's load multiplexers with the register, for example by a
