@@ -11,10 +11,8 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The router gets the flow's 30 congestion iterations. With two, nets keep
-# their first pattern routes over the partitions, where no horizontal layer
-# is free, while the middle channel still has room. The run goes on through
-# overflow so that the report shows where it lies.
+# The router gets the flow's 30 congestion iterations and goes on through
+# overflow, so that the report shows where the overflow lies.
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $::env(TRIAL_REPORT)/congestion.rpt
