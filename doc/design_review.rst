@@ -54,9 +54,9 @@ R9   A synchronous reset did not reach gated      medium   ``rxa_clock_gate`` OR
 R10  The top could not meet an even split of the  high     Split of 0.6% to the partition and 1.4% to   ``ir`` of each level and the
      2% static drop limit (at least 1.7% for the          the top, grid sized from the first           project's sum of the two levels
      top's grid)                                          synthesis, fed at stated bump sites          (open)
-R11  1,024 slice wires plus 208 others crossed    medium   Crossbar as a chain through the pair         top global route congestion map
-     the end banks on M6, 94% of its tracks               channels, 512 slice wires at every cut       and the track budget in the
-                                                                                                       specification (open)
+R11  1,024 slice wires plus 208 others crossed    medium   Crossbar as a chain through the pair         tile global route of runs T0 to
+     the end banks on M6, 94% of its tracks               channels, 512 slice wires at every cut       T3: 469 nets cross the store on
+                                                                                                       M6, 36% of its tracks
 ==== ============================================ ======== ============================================ ===============================
 
 The cases of the second review are listed below.
@@ -84,5 +84,8 @@ C4   With J_kk = 7, a host loading fields summed  medium   The field is defined 
 3. Status
 =========
 
-Items marked open have no run yet at the time of writing. The bench runs and
+Items marked open have no complete run yet. The tile's global route also
+showed a fault that the review did not find: the west middle channel carries
+about 660 nets between the west column and the store against about 530
+tracks, which is open in the run records. The bench runs and
 their results are listed in the README with the commit that gave them.
