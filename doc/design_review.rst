@@ -67,7 +67,7 @@ Item Failing case                                 Severity Fix                  
 C1   At M = 1, a partition ahead of the others    high     Two energy snapshots and two pending         ``exchange`` at M = 1 with
      sent its step 3 energies before the                  temperature sets per replica, selected by    partitions that drift apart
      exchange after step 2 was evaluated, which           event parity; the freeze at step kM + 2
-     overwrote the single snapshot, so swaps              bounds the lead to two events
+     overwrote the single snapshot, so swaps              keeps a partition within two events
      depended on stalls
 C2   A stop in step 5 at M = 4 came after the     high     A stop sets one effective length for every   ``stop``
      swap after step 4 was committed but before           partition, c + 2 from the furthest

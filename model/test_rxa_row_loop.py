@@ -16,7 +16,7 @@ HOT = (1 << model.TEMP_W) - 1
 
 
 # =============================================================================
-# Helpers
+# Shared test steps
 # =============================================================================
 
 def loaded_tile(rng, steps, seeds, mirrored=False, temperature=HOT):
