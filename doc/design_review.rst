@@ -20,43 +20,43 @@ The findings of the first review are listed below.
 Item Failing case                                 Severity Fix                                          Test or run
 ==== ============================================ ======== ============================================ ===============================
 R1   A pass of eight consecutive cycles started   high     Cycle-by-cycle interleave (replica t mod 8,  ``workload`` measures
-     from its grant; fixed slots then put two             group t div 8), one in-order slice request   ``trials_per_cycle``; the cold
-     passes on one read port, and letting a pass          per cycle, a slice buffer, and a freeze only ladder of ``onestep`` checks 64
-     start when free made frames with flips 88            when a slot's slice is late                  cycles per step with steps that
-     cycles long (93 trials per cycle)                                                                 flip nothing
+     from its grant; fixed slots then put two              group t div 8), one in-order slice request   ``trials_per_cycle``; the cold
+     passes on one read port, and letting a pass           per cycle, a slice buffer, and a freeze      ladder of ``onestep`` checks 64
+     start when free made frames with flips 88             only when a slot's slice is late             cycles per step with steps that
+     cycles long (93 trials per cycle)                                                                  flip nothing
 R2   The 9-cycle loop was counted from the        high     Decision registered 6 cycles before the      assertion on the decision to
-     request, not the flip decision, so the               first slice is needed; the loop uses 4       first slice interval in the
-     decision waited 54 to 58 cycles                                                                   partition RTL; ``workload``
+     request, not the flip decision, so the                first slice is needed; the loop uses 4       first slice interval in the
+     decision waited 54 to 58 cycles                                                                    partition RTL; ``workload``
 R3   The last flip of a run was never applied,    high     Apply-only frame at run end, flip table      ``onestep``: run one step,
-     and the stale flip table entry then updated          cleared, and a replica load clears its       read out, reload, run again,
-     a newly loaded problem                               entry                                        each compared with the model
+     and the stale flip table entry then updated           cleared, and a replica load clears its       read out, reload, run again,
+     a newly loaded problem                                entry                                        each compared with the model
 R4   The flip table held no new spin value, so    medium   The flip table holds s'_k, and the           ``random``, ``exchange``
-     groups updated before spin k's word was              selection carries h_k for the energy
-     read had no sign for 2 s'_k J_ik                     change
+     groups updated before spin k's word was               selection carries h_k for the energy
+     read had no sign for 2 s'_k J_ik                      change
 R5   Eight-cycle bursts of one partition on one   medium   One read per bank per cycle, so one          ``workload``
-     bank lost a cycle a frame (126 trials per            partition's requests never conflict with
-     cycle)                                               each other
+     bank lost a cycle a frame (126 trials per             partition's requests never conflict with
+     cycle)                                                each other
 R6   A start after 12 of 32 beats of a replica    high     A start waits until neither stream is inside ``start``
-     packet ran a mix of two problems, and a              a packet, and the status shows it pending
+     packet ran a mix of two problems, and a               a packet, and the status shows it pending
      stalled read fought the pass for the read
      port
 R7   At an interval of one step, exchange k+1's   medium   Interleaved schedule, one pending set per    ``exchange``
-     temperatures were ready before replicas 3            parity (see C1), and an exchange whose
-     to 7 had used exchange k's                           temperatures would apply after the last
-                                                          step is not performed
+     temperatures were ready before replicas 3             parity (see C1), and an exchange whose
+     to 7 had used exchange k's                            temperatures would apply after the last
+                                                           step is not performed
 R8   A core reset at beat 3 of 8 left the         medium   Stream partners share ``core_rst_n``; the    ``reset_core``
-     partner sending beat 4, which the cleared            integration notes state it
+     partner sending beat 4, which the cleared             integration notes state it
      decoder took as a header
 R9   A synchronous reset did not reach gated      medium   ``rxa_clock_gate`` ORs the domain's reset    ``reset_core`` aborts a run with
-     flops, so flip table valid bits survived a           into its enable                              flips pending; four-state
-     reset and gated groups stayed unknown from                                                        Icarus run after reset
-     power-up                                                                                          (``tests/xcheck``)
+     flops, so flip table valid bits survived a            into its enable                              flips pending; four-state
+     reset and gated groups stayed unknown from                                                         Icarus run after reset
+     power-up                                                                                           (``tests/xcheck``)
 R10  The top could not meet an even split of the  high     Split of 0.6% to the partition and 1.4% to   ``ir`` of each level and the
-     2% static drop limit (at least 1.7% for the          the top, grid sized from the first           project's sum of the two levels
-     top's grid)                                          synthesis, fed at stated bump sites          (open)
+     2% static drop limit (at least 1.7% for the           the top, grid sized from the first           project's sum of the two levels
+     top's grid)                                           synthesis, fed at stated bump sites          (open)
 R11  1,024 slice wires plus 208 others crossed    medium   Crossbar as a chain through the pair         tile global route of runs T0 to
-     the end banks on M6, 94% of its tracks               channels, 512 slice wires at every cut       T3: 469 nets cross the store on
-                                                                                                       M6, 36% of its tracks
+     the end banks on M6, 94% of its tracks                channels, 512 slice wires at every cut       T3: 469 nets cross the store on
+                                                                                                        M6, 36% of its tracks
 ==== ============================================ ======== ============================================ ===============================
 
 The cases of the second review are listed below.
@@ -65,20 +65,20 @@ The cases of the second review are listed below.
 Item Failing case                                 Severity Fix                                          Test or run
 ==== ============================================ ======== ============================================ ===============================
 C1   At M = 1, a partition ahead of the others    high     Two energy snapshots and two pending         ``exchange`` at M = 1 with
-     sent its step 3 energies before the                  temperature sets per replica, selected by    partitions that drift apart
-     exchange after step 2 was evaluated, which           event parity; the freeze at step kM + 2
-     overwrote the single snapshot, so swaps              keeps a partition within two events
+     sent its step 3 energies before the                   temperature sets per replica, selected by    partitions that drift apart
+     exchange after step 2 was evaluated, which            event parity; the freeze at step kM + 2
+     overwrote the single snapshot, so swaps               keeps a partition within two events
      depended on stalls
 C2   A stop in step 5 at M = 4 came after the     high     A stop sets one effective length for every   ``stop``
-     swap after step 4 was committed but before           partition, c + 2 from the furthest
-     its temperatures applied, and drifting               partition's completed step c; the same
-     partitions stopped at different steps                length governs which events are performed
+     swap after step 4 was committed but before            partition, c + 2 from the furthest
+     its temperatures applied, and drifting                partition's completed step c; the same
+     partitions stopped at different steps                 length governs which events are performed
 C3   A start in the cycles between a read         medium   A read is open from its command to its       ``start`` (start just
-     command and its first output beat ran the            ``out_last``; a start waits for it, and no   after a read command)
-     datapath against the pending readout                 input beat is taken while a read is open
+     command and its first output beat ran the             ``out_last``; a start waits for it, and no   after a read command)
+     datapath against the pending readout                  input beat is taken while a read is open
 C4   With J_kk = 7, a host loading fields summed  medium   The field is defined without the diagonal,   every random problem of the
-     over all j, and the masked update then               and the host leaves J_ii out of the loaded   bench stores a non-zero diagonal;
-     left an unwanted external field of 7                 fields                                       model self-test
+     over all j, and the masked update then                and the host leaves J_ii out of the loaded   bench stores a non-zero diagonal;
+     left an unwanted external field of 7                  fields                                       model self-test
 ==== ============================================ ======== ============================================ ===============================
 
 3. Status

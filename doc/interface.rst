@@ -1,6 +1,6 @@
-===================
+=====================
 MAREEBA-RXA Interface
-===================
+=====================
 
 1. Overview
 ===========

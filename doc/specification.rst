@@ -50,9 +50,10 @@ into the loaded field and is not stored separately. The host must leave J_ii
 out of the fields that it loads. The tile masks J_kk to zero when it applies
 the flip of spin k, whatever the store holds at that place.
 
-A field is a 15-bit two's-complement value. The host must keep every |h_i|
-below 2^14 for every spin state, which bounds b_i by
-2^14 - 1 - (sum over j /= i of |J_ij|). Field arithmetic wraps at 15 bits.
+A field is a 15-bit two's-complement value. The host must keep the
+magnitude of every h_i below 2^14 for every spin state, which bounds the
+magnitude of b_i by 2^14 - 1 minus the sum over j /= i of the magnitudes of
+J_ij. Field arithmetic wraps at 15 bits.
 
 2.2 Energy
 ----------
@@ -417,15 +418,15 @@ the start.
 
 The clocks are listed below.
 
-============ =========== ============================ ===================
-Clock        Port        Function                     Scan shift
-============ =========== ============================ ===================
-``core_clk`` ``core_clk`` 937 ps, datapath, streams,  10 ns
+============ ============ ============================ ===================
+Clock        Port         Function                     Scan shift
+============ ============ ============================ ===================
+``core_clk`` ``core_clk`` 937 ps, datapath, streams,   10 ns
                           registers
 ``fab_clk``  ``fab_clk``  2.5 ns, AHB-Lite slave and   10 ns
                           interrupt, asynchronous to
                           ``core_clk``
-============ =========== ============================ ===================
+============ ============ ============================ ===================
 
 The core clock is the clock of the memory controller that feeds problems, so
 the streams cross no clock boundary. Setup uncertainty is 30 ps on the core
