@@ -232,7 +232,7 @@ ci-xcheck:
 
 ci-signoff:
 	$(SIGNOFF_RUN) signoff/rxa_partition.toml --only lock,design,bench --out $(BUILD)/signoff/ci_partition
-	$(SIGNOFF_RUN) signoff/rxa_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_tile
+	$(SIGNOFF_RUN) signoff/rxa_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_tile
 
 ci-flow:
 	$(MAKE) partition-gp

@@ -177,7 +177,11 @@ issue pointer that runs ahead of the pipeline. The request for a slot is
 issued no earlier than the cycle after the slot 8 places before it completes
 its S stage, because the decision for a group 0 slot is known only then. The
 pointer therefore holds at most 7 requests in flight or slices buffered, and
-the slice buffer has 8 entries.
+the slice buffer has 8 entries. It is built as a head register and a ring of
+eight entries, one more than it can fill, so that the ring entry at the write
+pointer is always free and is clocked in every cycle. Its clock gates are then
+enabled from registers alone, because a gate enable from the slice port would
+have to arrive about 180 ps ahead of the registers' clock.
 The top keeps a request queue of 8 entries for each partition, which therefore
 never overflows.
 

@@ -16,8 +16,12 @@ module rxa_part_slice_buffer
 );
 
   // The oldest slice sits in its own register, so the update stage reads
-  // the couplings straight from a flip-flop. The other seven wait in a ring.
-  localparam int                   RING      = SLICE_BUFFER - 1;
+  // the couplings straight from a flip-flop. The other seven wait in a ring
+  // of eight entries, one more than they can fill, so that the entry at the
+  // write pointer is always free. Every clock gate is then enabled from
+  // registers alone: the push from the port reaches no gate enable, only
+  // the pointers and the occupancy.
+  localparam int                   RING      = SLICE_BUFFER;
   localparam int                   POINTER_W = $clog2(RING);
   localparam logic [POINTER_W-1:0] LAST      = POINTER_W'(RING - 1);
 
@@ -30,7 +34,6 @@ module rxa_part_slice_buffer
   logic                 head_open;
   logic                 ring_read;
   logic                 ring_write;
-  logic                 head_load;
 
   // Occupancy, with the late push applied last
   // Bit n of the thermometer code is set while more than n slices are held.
@@ -39,14 +42,14 @@ module rxa_part_slice_buffer
   assign head_open          = empty | pop;
   assign ring_read          = head_open & ~ring_empty;
   assign ring_write         = push & ~(head_open & ring_empty);
-  assign head_load          = ring_read | (push & head_open);
   assign occupied_after_pop = pop  ? {1'b0, occupied[SLICE_BUFFER-1:1]} : occupied;
   assign occupied_next      = push ? {occupied_after_pop[SLICE_BUFFER-2:0], 1'b1} : occupied_after_pop;
   assign empty_next         = ~push & ~occupied_after_pop[0];
 
   // Ring entries
-  // The entry at the write pointer takes every push, because it is free when
-  // the slice goes straight to the head.
+  // The entry at the write pointer is clocked in every cycle and takes
+  // whatever the port carries; a push then moves the pointer past it. The
+  // entry is free, since the ring never holds more than seven slices.
   logic [SLICE_W-1:0] stored [RING];
 
   for (genvar entry = 0; entry < RING; entry++) begin : g_entry
@@ -55,7 +58,7 @@ module rxa_part_slice_buffer
 
     rxa_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push & (write_pointer == POINTER_W'(entry))),
+      .enable    (write_pointer == POINTER_W'(entry)),
       .reset     (~rst_n),
       .test_mode (test_mode),
       .gated_clk (gated_clk)
@@ -69,11 +72,13 @@ module rxa_part_slice_buffer
   end
 
   // Head
+  // The head is clocked whenever it is open. Without a push or a ring read
+  // it takes the port's data, which the occupancy marks as empty.
   logic head_clk;
 
   rxa_clock_gate u_head_gate (
     .clk       (clk),
-    .enable    (head_load),
+    .enable    (head_open),
     .reset     (~rst_n),
     .test_mode (test_mode),
     .gated_clk (head_clk)
@@ -101,8 +106,19 @@ module rxa_part_slice_buffer
   end
 
   // Occupancy checks
+  // The checks start with the first reset. A simulation from a random
+  // state runs a few cycles before the reset reaches this module, and the
+  // random state may break them there.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && occupied[SLICE_BUFFER-1]));
       assert (!(pop && empty));
     end

@@ -455,9 +455,20 @@ module rxa_partition
   // Row loop checks
   // ==========================================================================
 
+  // The checks start with the first reset. A simulation from a random
+  // state runs a few cycles before the reset reaches this module, and the
+  // random state may break them there.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Freeze against its registered prediction
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       assert (freeze == (update_valid & ((update_pending & slice_empty)
                                        | (update_new_temperatures & set_missing))));
     end
@@ -506,7 +517,7 @@ module rxa_partition
     end
 
     always_ff @(posedge core_clk) begin
-      if (core_rst_n) begin
+      if (core_rst_n && checks_on) begin
         if (decided) begin
           assert (row_req_valid && row_req_row == decision_row && row_req_slice == 3'd0);
         end

@@ -72,8 +72,19 @@ module rxa_request_queue (
     end
   end
 
+  // The checks start with the first reset. A simulation from a random
+  // state runs a few cycles before the reset reaches this module, and the
+  // random state may break them there.
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_on) begin
       assert (!(push && !pop && count == 4'(DEPTH)));
       assert (!(pop && !head_valid));
     end

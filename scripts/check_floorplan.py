@@ -15,7 +15,7 @@ TARGETS = {
         "max_routing_layer": "M6",
         "signal_edge": "east",
         "clock_corner": "south-east",
-        "signal_layers": {"M4", "M6"},
+        "signal_layers": {"M4"},
         "macro_master": "fakeregfile_64x64",
         "macro_count": 8,
         "macro_orient": {"MY"},

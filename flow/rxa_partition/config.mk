@@ -28,17 +28,17 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # ----------------------------------------------------------------------------
 export PARTITION_UTILIZATION = 52
 export PARTITION_ROWS        = 220
-# Even macro columns placed better than columns packed to the west: at
-# global placement a pitch of 20% gave -50 ps and 25% gave -23 ps.
-export FIELD_COLUMN_PITCH    = 25
+# Macros stand evenly over the width, alternately south and north. Even
+# columns of two macros placed better than columns packed to the west (at
+# global placement a pitch of 20% gave -50 ps and 25% gave -23 ps), but
+# overflowed global routing where wires crossed them.
+export FIELD_MACRO_PITCH     = 12.5
 export PRE_FLOORPLAN_TCL     = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl
 export MACRO_PLACE_HALO      = 1.0 1.0
 export MACRO_ROWS_HALO_X     = 0.5
-# The rows in the 3.3 um between the two macros of a column are cut, since
-# such short rows would trap cells away from their lanes.
-export MACRO_ROWS_HALO_Y     = 1.7
+export MACRO_ROWS_HALO_Y     = 1.0
 export PDN_TCL               = $(BLOCK_DIR)/pdn.tcl
 export MAX_ROUTING_LAYER     = M6
 

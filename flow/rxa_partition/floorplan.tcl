@@ -13,11 +13,16 @@ set core_ury [expr {double([$core yMax]) / $micron}]
 # ----------------------------------------------------------------------------
 # Field macros
 # ----------------------------------------------------------------------------
-# Macro m holds lanes 4m to 4m+3. Macros 2c and 2c+1 stand in column c, one
-# on the core's south edge and one on its north edge, with their pins facing
-# east into the strip that holds lanes 8c to 8c+7. Column c starts at c
-# times FIELD_COLUMN_PITCH percent of the core width, and the strip east of
-# the last column also holds the shared logic beside the signal pins.
+# Macro m holds lanes 4m to 4m+3 and stands at m times FIELD_MACRO_PITCH
+# percent of the core width, with its pins facing east into the logic of
+# its lanes. Even macros sit on the core's south edge and odd ones on its
+# north edge, so that no vertical line meets two macros. The macros block
+# M1 to M4, and a column of two macros would leave only M6 and a gap of
+# 3.3 um for the horizontal wires that cross it: at a pitch of 25% with
+# such columns, global routing overflowed at the columns (run C5). The
+# staggered order leaves at least 33 um of free height on every layer at
+# any x. The strip east of the last macro also holds the shared logic
+# beside the signal pins.
 set field_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
@@ -30,15 +35,13 @@ if {[llength $field_macros] != 8} {
   utl::error FLW 901 "expected 8 field macros, found [llength $field_macros]"
 }
 
-set column_step [expr {($core_urx - $core_llx) * $::env(FIELD_COLUMN_PITCH) / 100.0}]
+set macro_step [expr {($core_urx - $core_llx) * $::env(FIELD_MACRO_PITCH) / 100.0}]
 set macro_index 0
 foreach entry $field_macros {
   set inst    [lindex $entry 1]
   set master  [$inst getMaster]
-  set width   [expr {double([$master getWidth]) / $micron}]
   set height  [expr {double([$master getHeight]) / $micron}]
-  set column  [expr {$macro_index / 2}]
-  set x       [expr {$core_llx + $column * $column_step}]
+  set x       [expr {$core_llx + $macro_index * $macro_step}]
   # The macro pins sit on M4 tracks (0.048 um), so y is snapped inwards to
   # them, and x to the placement sites.
   if {$macro_index % 2 == 0} {

@@ -37,27 +37,27 @@ foreach term [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
-# Placement on M4 and M6
+# Placement on M4
 # ----------------------------------------------------------------------------
-# Neighbouring pins alternate between M4 and M6, so pins on one layer stand
-# at least three tracks apart.
-set track_offset {M4 0.012 M6 0.016}
-set track_pitch  {M4 0.048 M6 0.064}
-set pin_width    {M4 0.024 M6 0.032}
+# Every pin is on M4, whose tracks (0.048 um from 0.012) stay on the grid in
+# all four orientations of the abstract. M6 pins fell off the M6 grid in the
+# mirrored copies, whose origin moves by the die height.
+set offset 0.012
+set pitch  0.048
 
 set top    [expr {$core_ury - 0.5}]
 set bottom [expr {$core_lly + 1.5}]
 set step   [expr {($top - $bottom) / ([llength $ordered] - 1)}]
+if {$step < 2 * $pitch} {
+  utl::error FLW 903 "[llength $ordered] pins leave less than two M4 tracks a pin"
+}
 
 set index 0
 foreach name $ordered {
-  set layer  [expr {$index % 2 ? "M6" : "M4"}]
-  set offset [dict get $track_offset $layer]
-  set pitch  [dict get $track_pitch $layer]
   set y [expr {$top - $index * $step}]
   set y [expr {$offset + round(($y - $offset) / $pitch) * $pitch}]
-  place_pin -pin_name $name -layer $layer -location [list $die_urx $y] \
-    -pin_size [list 0.240 [dict get $pin_width $layer]] -force_to_die_boundary
+  place_pin -pin_name $name -layer M4 -location [list $die_urx $y] \
+    -pin_size {0.240 0.024} -force_to_die_boundary
   incr index
 }
 
