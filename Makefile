@@ -36,7 +36,7 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
         partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
         partition-route partition-final partition-eco partition-timing-views partition-views partition-rules partition-clock \
-        partition-signoff
+        partition-signoff ci-selftest
 
 all: ci-flow
 
@@ -222,7 +222,7 @@ validate:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-model ci-xcheck ci-signoff ci-flow early-tile
+ci: ci-model ci-xcheck ci-signoff ci-flow early-tile ci-selftest
 
 ci-model:
 	$(PYTHON) -m unittest discover -s model
@@ -238,5 +238,13 @@ ci-flow:
 	$(MAKE) partition-gp
 	$(MAKE) partition-check
 	$(MAKE) early-partition
+	$(MAKE) scan-partition
+
+# The project's own checks against their bad inputs
+ci-selftest:
+	$(MAKE) hier-selftest
+	$(MAKE) scan-selftest
 
 include flow/rxa_tile/tile.mk
+include scripts/hier.mk
+include tests/scan/scan.mk

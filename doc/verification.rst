@@ -94,17 +94,88 @@ round-robin rank, was shown to change no result, because two partitions that
 meet on one bank never share a rank. The arbiter was restructured for timing
 since, and that mutant no longer exists.
 
-5. Not yet run
-==============
+5. Four-state check
+===================
 
 The four-state check (``tests/xcheck/run.sh``) elaborates the RTL with
-Yosys and simulates it in Icarus from unknown flip-flop states: after both
+Yosys and simulates it in Icarus from unknown flip-flop states. After both
 resets, no control output of the tile (``in_ready``, ``out_valid``,
-``out_last``, ``fab_hreadyout``, ``fab_hresp``, ``fab_irq``) is unknown in
-200 sampled cycles. It was seen to fail on a copy of the RTL whose AHB slave
-state had no reset.
+``out_last``, ``fab_hreadyout``, ``fab_hresp``, ``fab_irq``) may be unknown
+in 200 sampled cycles. It was seen to fail on a copy of the RTL whose AHB
+slave state had no reset.
 
-Coverage, gate-level simulation of the synthesised and final netlists and the
-scan shift simulation through every chain have not been run yet. Cycle counts of runs with exchange or a
-stop are checked within brackets, not exactly, because the cycle-level model
-does not cover the exchange unit's latency.
+6. Coverage
+===========
+
+Line and branch coverage of the RTL under the eleven bench runs is measured
+by the sign-off command's coverage check, which CI runs at the tile level.
+The run of commit 65d8f6c gave the figures below.
+
+=========== ============= ============= ========
+Measure     Covered       Share         Target
+=========== ============= ============= ========
+Lines       1,291 / 1,302 99.2%         90%
+Branches    568 / 581     97.8%         90%
+=========== ============= ============= ========
+
+The command lists the uncovered points. They include the AHB slave's error
+response met by a fabric reset, the default arms of three case statements,
+the substitution of a zero seed and a load packet whose rows end early.
+
+7. Scan shift simulation
+========================
+
+``make scan-partition`` and ``make scan-tile`` trace each chain from
+``scan_in`` along SI and QN, across buffers and the partition boundary, and
+fail a chain that breaks, forks, loops, exceeds 1,000 flip-flops or mixes
+clocks. Verilator then shifts a pseudo-random stream through every chain
+with ``test_mode`` and ``scan_en`` high and both clocks at 100 MHz, and
+compares each ``scan_out`` with its stream, delayed by the traced length and
+inverted for an odd count of stages. The cell models come from the kit's
+Liberty files through Yosys, with a model of the clock gate of the project's
+own. ``make scan-selftest`` must see the check fail on a netlist with one SI
+pin moved and on one with an SE pin tied low. The simulation has no delays,
+so hold on the shift paths is left to timing analysis, and the two clocks
+run in phase. The runs gave the results below.
+
+============================== ====== ====== ======= ======
+Database                       Chains Flops  Longest Result
+============================== ====== ====== ======= ======
+partition, global placement    6      3,974  663     pass
+partition, clock tree          6      3,974  663     pass
+tile, global placement (T6)    33     22,644 832     pass
+============================== ====== ====== ======= ======
+
+CI runs the partition's check on the database that it places.
+
+8. Checks across the hierarchy
+==============================
+
+Four scripts (``scripts/hier.mk``) check the tile across its two levels,
+where the sign-off command times and measures each level alone.
+``make flat-timing`` reads the tile's and the partition's final netlists in
+OpenSTA, one session a corner, applies the tile's SPEF to the top nets and
+the partition's SPEF to each of ``u_part0`` to ``u_part3``, and times mode
+func with propagated clocks. It reports setup WNS and TNS at the slow corner,
+the worst hold slack at both corners and the ten worst endpoints of each
+path group, and fails on negative slack, an unconstrained endpoint, an
+unclocked register or a driver without parasitics. ``make clock-hierarchy``
+measures the arrival of ``core_clk`` at every register clock pin of both
+levels in the same sessions, with the macro clock pins listed apart, and
+holds skew to 100 ps and insertion delay to 600 ps at each corner.
+``make ir-sum`` adds the worst static drops of VDD and VSS from each level's
+sign-off report and holds the partition to 0.6% of the supply, the top to
+1.4% and the sum to 2%. ``make rules-m7`` fails on any wire, via or pin of a
+signal or clock net on a reserved M7 track of the routed tile. A missing
+input or a report that cannot be read fails every script, and
+``make hier-selftest`` shows each one failing on its bad cases under
+``tests/cases``. CI runs both self-tests.
+
+9. Not yet run
+==============
+
+Gate-level simulation of the final netlists, flat timing, the clock figures
+across the hierarchy, the IR sum and the reserved track check wait for routed
+databases of both levels. Cycle counts of runs with exchange or a stop are
+checked within brackets, not exactly, because the cycle-level model does not
+cover the exchange unit's latency.

@@ -26,6 +26,9 @@ T0  76693b1   tile       global place   -396      -60.9      n/a  117,768  n/a 5
 T1  n/r       tile       global place   -927      -356       n/a  n/r      n/a n/a
 T2  6930c89   tile       global place   -243      -102.6     n/a  166,757  n/a 6,283
 T3  135db76   tile       global place   0.0       0.0        n/a  n/r      n/a 6,291
+T4  n/r       tile       global route   -255      -138.6     n/a  459,116  n/a n/r
+T5  n/r       tile       global route   -302      -79.6      n/a  215,786  n/a n/r
+T6  n/r       tile       global route   -332      -81.8      n/a  18,159   n/a n/r
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
@@ -39,7 +42,9 @@ repair at the buffer limit, and C1 and C2 ran from uncommitted hooks.
 
 The tile's overflow is the total overflow reported by the global router
 after two congestion iterations. Runs T1 to T3 used top RTL ahead of its
-commit. T1 left cells over the banks and was not routed.
+commit. T1 left cells over the banks and was not routed. Runs T4 to T6 ran
+from flow scripts ahead of their commit (``runs/tile_route_trial.rst``),
+with timing on global-route parasitics before any repair there.
 
 2. Records
 ==========
@@ -59,4 +64,6 @@ partition_clock_route.rst        scan chains regrouped by leaf clock net after
 tile_trial_placement.rst         top logic in a west region and a store fence;
                                  stream pins on the middle channel; setup
                                  repaired after placement
+tile_route_trial.rst             regions by minimum cut; narrower west column
+                                 and edge bands; store placed at density 0.70
 ================================ ===============================================

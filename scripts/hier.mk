@@ -1,0 +1,161 @@
+# ============================================================================
+# hier.mk : flat timing, clock, IR drop and reserved track checks
+# ============================================================================
+# Included by the Makefile, or run alone as 'make -f scripts/hier.mk'.
+
+HIER_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PYTHON       ?= python3
+STA          ?= sta
+HIER_THREADS ?= 2
+HIER_BUILD   ?= $(HIER_PROJECT)/build/hier
+HIER_OUT     ?= $(HIER_BUILD)
+HIER_CASES    = $(HIER_PROJECT)/tests/cases
+
+.PHONY: flat-timing clock-hierarchy ir-sum rules-m7 hier-selftest
+
+# ----------------------------------------------------------------------------
+# Sign-off runs of both levels
+# ----------------------------------------------------------------------------
+# Netlists and SPEF are those that each level's sign-off run writes from its
+# final database, so flat timing sees the parasitics that sign-off timed.
+HIER_TOP          ?= rxa_tile
+HIER_BLOCK        ?= rxa_partition
+HIER_INSTANCES    ?= u_part0 u_part1 u_part2 u_part3
+HIER_TILE_SIGNOFF ?= $(HIER_PROJECT)/build/signoff/rxa_tile
+HIER_PART_SIGNOFF ?= $(HIER_PROJECT)/build/flow_part/signoff
+
+HIER_TILE_NETLIST   ?= $(HIER_TILE_SIGNOFF)/layout/final.v
+HIER_PART_NETLIST   ?= $(HIER_PART_SIGNOFF)/layout/final.v
+HIER_TILE_SPEF_slow ?= $(HIER_TILE_SIGNOFF)/parasitics/SS.spef
+HIER_TILE_SPEF_fast ?= $(HIER_TILE_SIGNOFF)/parasitics/FF.spef
+HIER_PART_SPEF_slow ?= $(HIER_PART_SIGNOFF)/parasitics/SS.spef
+HIER_PART_SPEF_fast ?= $(HIER_PART_SIGNOFF)/parasitics/FF.spef
+HIER_SDC            ?= $(HIER_PROJECT)/flow/sdc/rxa_tile_func.sdc
+HIER_TILE_DEF       ?= $(HIER_PROJECT)/build/flow_tile/results/asap7/rxa_tile/base/6_final.def
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# The banks and field macros have a typical view only, which serves both
+# corners under the SDC's wider derate.
+HIER_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HIER_VTS     = LVT SLVT RVT
+hier_liberty = $(foreach vt,$(HIER_VTS),$(addprefix $(HIER_LIB_DIR)/asap7sc7p5t_, \
+                 AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+                 OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+                 SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) \
+               $(HIER_LIB_DIR)/fakeram_256x128.lib $(HIER_LIB_DIR)/fakeregfile_64x64.lib
+
+HIER_LIBERTY_slow ?= $(call hier_liberty,SS)
+HIER_LIBERTY_fast ?= $(call hier_liberty,FF)
+
+HIER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HIER_KIT_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Flat sessions
+# ----------------------------------------------------------------------------
+# One session per corner. $(1) corner, $(2) script, $(3) output stem, and
+# the design's files follow in the HIER_ variables.
+HIER_CLOCK = CLOCK_NAME=core_clk CLOCK_SKEW_PS=100 CLOCK_INSERTION_PS=600 \
+             CLOCK_MACROS="fakeram* fakeregfile*"
+
+hier_session = echo "Flat session $(3), corner $(1)"; \
+               env FLAT_CORNER=$(1) FLAT_LIBERTY="$(HIER_LIBERTY_$(1))" \
+                 FLAT_TOP=$(HIER_TOP) FLAT_TOP_NETLIST=$(HIER_TILE_NETLIST) FLAT_TOP_SPEF=$(HIER_TILE_SPEF_$(1)) \
+                 FLAT_BLOCK=$(HIER_BLOCK) FLAT_BLOCK_NETLIST=$(HIER_PART_NETLIST) \
+                 FLAT_BLOCK_SPEF=$(HIER_PART_SPEF_$(1)) FLAT_BLOCK_INSTANCES="$(HIER_INSTANCES)" \
+                 FLAT_SDC=$(HIER_SDC) FLAT_REPORT=$(HIER_OUT) FLAT_THREADS=$(HIER_THREADS) $(HIER_CLOCK) \
+                 $(STA) -no_splash -threads $(HIER_THREADS) -exit $(HIER_PROJECT)/scripts/$(2) \
+                 > $(HIER_OUT)/$(3)_$(1).txt 2>&1; status=$$?; cat $(HIER_OUT)/$(3)_$(1).txt
+
+flat-timing:
+	@mkdir -p $(HIER_OUT)
+	@failed=0; \
+	$(call hier_session,slow,flat_timing.tcl,flat_timing); [ $$status -eq 0 ] || failed=1; \
+	$(call hier_session,fast,flat_timing.tcl,flat_timing); [ $$status -eq 0 ] || failed=1; \
+	exit $$failed
+
+clock-hierarchy:
+	@mkdir -p $(HIER_OUT)
+	@failed=0; \
+	$(call hier_session,slow,clock_hierarchy.tcl,clock_hierarchy); [ $$status -eq 0 ] || failed=1; \
+	$(call hier_session,fast,clock_hierarchy.tcl,clock_hierarchy); [ $$status -eq 0 ] || failed=1; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# IR drop of both levels
+# ----------------------------------------------------------------------------
+# The drop limit of each rail is shared between the partition and the top,
+# whose worst drops add.
+HIER_PART_REPORT ?= $(HIER_PART_SIGNOFF)/report.json
+HIER_TILE_REPORT ?= $(HIER_TILE_SIGNOFF)/report.json
+
+ir-sum:
+	mkdir -p $(HIER_OUT)
+	$(PYTHON) $(HIER_PROJECT)/scripts/ir_sum.py --level rxa_partition $(HIER_PART_REPORT) 0.6 \
+	  --level rxa_tile $(HIER_TILE_REPORT) 1.4 --total-pct 2.0 --rails VDD VSS --json $(HIER_OUT)/ir_sum.json
+
+# ----------------------------------------------------------------------------
+# Reserved M7 tracks
+# ----------------------------------------------------------------------------
+rules-m7:
+	mkdir -p $(HIER_OUT)
+	$(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py $(HIER_TILE_DEF) --lef $(HIER_LEFS) --checks reserved \
+	  --reserved-layer M7 --reserved-period 4 --kit-tracks $(HIER_KIT_TRACKS) --json $(HIER_OUT)/rules_m7.json
+
+# ----------------------------------------------------------------------------
+# Self-test on the cases
+# ----------------------------------------------------------------------------
+# Each check passes on its good case and fails on each bad one. The toy
+# tile chains four copies of a two-register block and clocks a small SRAM.
+HIER_TEST = $(HIER_BUILD)/selftest
+HIER_TOY  = HIER_TOP=hier_flat_tile HIER_BLOCK=hier_flat_part HIER_OUT=$(HIER_TEST) \
+            HIER_TILE_NETLIST=$(HIER_CASES)/hier_flat_tile.v HIER_PART_NETLIST=$(HIER_CASES)/hier_flat_part.v \
+            HIER_TILE_SPEF_slow=$(HIER_CASES)/hier_flat_tile.spef HIER_TILE_SPEF_fast=$(HIER_CASES)/hier_flat_tile.spef \
+            HIER_PART_SPEF_slow=$(HIER_CASES)/hier_flat_part.spef HIER_PART_SPEF_fast=$(HIER_CASES)/hier_flat_part.spef \
+            HIER_SDC=$(HIER_CASES)/hier_flat.sdc \
+            "HIER_LIBERTY_slow=$(call hier_toy_liberty,SS)" "HIER_LIBERTY_fast=$(call hier_toy_liberty,FF)"
+hier_toy_liberty = $(addprefix $(HIER_LIB_DIR)/,asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
+                     asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz fakeram_512x8.lib)
+HIER_SUB  = $(MAKE) --no-print-directory -f $(HIER_PROJECT)/scripts/hier.mk
+
+# $(1) case name, $(2) command, $(3) pass or fail as the command must end,
+# $(4) a pattern that its output must hold, so a bad case fails for its reason.
+hier_case = if $(2) > $(HIER_TEST)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
+            grep -E " (PASS|FAIL)$$|^Error|IR figure missing" $(HIER_TEST)/$(1).log | sed 's/^/  /'; \
+            if [ $$result = $(3) ] && grep -q -E "$(4)" $(HIER_TEST)/$(1).log; then \
+              echo "$(1): $$result as expected"; passes=$$((passes + 1)); else \
+              echo "$(1): $$result, expected $(3) with '$(4)'"; cat $(HIER_TEST)/$(1).log; failures=$$((failures + 1)); fi
+
+HIER_IR = $(PYTHON) $(HIER_PROJECT)/scripts/ir_sum.py --level rxa_partition $(HIER_CASES)/hier_ir_partition.json 0.6 \
+            --total-pct 2.0 --level rxa_tile
+HIER_M7 = $(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py --lef $(HIER_LEFS) --checks reserved \
+            --kit-tracks $(HIER_KIT_TRACKS)
+
+hier-selftest:
+	mkdir -p $(HIER_TEST)
+	sed '/^\*D_NET p12 /,/^\*END/d' $(HIER_CASES)/hier_flat_tile.spef > $(HIER_TEST)/hier_flat_tile_open.spef
+	grep -v dout $(HIER_CASES)/hier_flat.sdc > $(HIER_TEST)/hier_flat_unconstrained.sdc
+	sed 's/ clk_top:2 u_part3:core_clk 40$$/ clk_top:2 u_part3:core_clk 60000/' \
+	  $(HIER_CASES)/hier_flat_tile.spef > $(HIER_TEST)/hier_flat_tile_skewed.spef
+	@passes=0; failures=0; \
+	$(call hier_case,flat_good,$(HIER_SUB) flat-timing $(HIER_TOY),pass,FLAT TIMING PASS); \
+	$(call hier_case,flat_tight_period,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_SDC=$(HIER_CASES)/hier_flat_tight.sdc,fail,Setup WNS +-[0-9]); \
+	$(call hier_case,flat_missing_spef,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_PART_SPEF_fast=$(HIER_TEST)/none.spef,fail,none.spef is missing); \
+	$(call hier_case,flat_open_net,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_TILE_SPEF_slow=$(HIER_TEST)/hier_flat_tile_open.spef,fail,Unannotated drivers +1$$); \
+	$(call hier_case,flat_unconstrained,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_SDC=$(HIER_TEST)/hier_flat_unconstrained.sdc,fail,Unconstrained endpoints +1$$); \
+	$(call hier_case,flat_missing_copy,$(HIER_SUB) flat-timing $(HIER_TOY) "HIER_INSTANCES=u_part0 u_part1 u_part2",fail,the copies of hier_flat_part are); \
+	$(call hier_case,clock_good,$(HIER_SUB) clock-hierarchy $(HIER_TOY),pass,CLOCK HIERARCHY PASS); \
+	$(call hier_case,clock_skewed,$(HIER_SUB) clock-hierarchy $(HIER_TOY) HIER_TILE_SPEF_slow=$(HIER_TEST)/hier_flat_tile_skewed.spef,fail,Skew +1[0-9][0-9]\.[0-9] ps); \
+	$(call hier_case,ir_good,$(HIER_IR) $(HIER_CASES)/hier_ir_tile.json 1.4,pass,IR SUM PASS); \
+	$(call hier_case,ir_over,$(HIER_IR) $(HIER_CASES)/hier_ir_tile_over.json 1.4,fail,over its 1.4); \
+	$(call hier_case,ir_error,$(HIER_IR) $(HIER_CASES)/hier_ir_tile_error.json 1.4,fail,the ir check error); \
+	$(call hier_case,ir_missing,$(HIER_IR) $(HIER_TEST)/none.json 1.4,fail,cannot be read); \
+	$(call hier_case,m7_good,$(HIER_M7) $(HIER_CASES)/hier_m7_routed.def,pass,RULES PASS); \
+	$(call hier_case,m7_reserved,$(HIER_M7) $(HIER_CASES)/hier_m7_reserved.def,fail,4 shapes on reserved tracks); \
+	$(call hier_case,m7_unrouted,$(HIER_M7) $(HIER_CASES)/hier_m7_placed.def,fail,the layout is not routed); \
+	echo "$$passes passed, $$failures failed"; \
+	exit $$failures
