@@ -86,7 +86,10 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
 # Congestion is allowed so that a global route that still overflows is
-# written with its congestion report and can be judged.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# written with its congestion report and can be judged. Timing is repaired
+# on the routed database with extracted parasitics (eco.tcl), since repair
+# on global-route parasitics reran the router for over half an hour (C5).
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
 # The field macro has no layout in the kit.
 export GDS_ALLOW_EMPTY      = fake.*
