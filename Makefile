@@ -102,7 +102,7 @@ PART_LEFS    = $(KIT_LEFS) $(foreach vt,SL R,$(FLOW_HOME)/platforms/asap7/lef/as
 PART_FLOORPLAN_HOOKS = $(addprefix flow/,rxa_partition/outline.tcl rxa_partition/pins.tcl \
                          rxa_partition/floorplan.tcl rxa_partition/pdn.tcl lib/scan_replace.tcl)
 PART_PLACE_HOOKS     = $(addprefix flow/,rxa_partition/place.tcl lib/padding.tcl lib/scan_stitch.tcl)
-PART_CTS_HOOKS       = $(addprefix flow/,rxa_partition/clock_setup.tcl rxa_partition/clock_repair.tcl \
+PART_CTS_HOOKS       = $(addprefix flow/,rxa_partition/clock_setup.tcl rxa_partition/clock_repair.tcl lib/clock_balance.tcl \
                          lib/scan_order.tcl)
 PART_ROUTE_HOOKS     = $(addprefix flow/,rxa_partition/route_setup.tcl lib/clock_layers.tcl)
 

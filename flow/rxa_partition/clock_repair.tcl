@@ -9,6 +9,7 @@ read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+source $::env(FLOW_LIB)/clock_balance.tcl
 source $::env(FLOW_LIB)/scan_order.tcl
 estimate_parasitics -placement
 

@@ -28,11 +28,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 # ----------------------------------------------------------------------------
 export PARTITION_UTILIZATION = 52
 export PARTITION_ROWS        = 220
-# Macros stand evenly over the width, alternately south and north. Even
-# columns of two macros placed better than columns packed to the west (at
-# global placement a pitch of 20% gave -50 ps and 25% gave -23 ps), but
-# overflowed global routing where wires crossed them.
-export FIELD_MACRO_PITCH     = 12.5
+# Macros stand alternately south and north at this pitch from the west
+# edge, so the shared logic east of the last macro has 31 um free of them.
+# At 12.5% the wires between the shared logic and the lanes overflowed over
+# the macro nearest it (1,234 cells after ten iterations, run C6); at 11%
+# 23 cells were left (run C7). Columns of two macros overflowed wherever
+# wires crossed them (run C5).
+export FIELD_MACRO_PITCH     = 11
 export PRE_FLOORPLAN_TCL     = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL         = $(BLOCK_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL    = $(BLOCK_DIR)/floorplan.tcl
@@ -80,6 +82,12 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CLOCK_TRUNK_LAYERS     = M5 M6
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_setup.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
+# Early leaf nets are delayed by whole buffers towards the latest one. On the
+# tree of run C6 this took the register spread at the slow corner from 128
+# to 68 ps in five rounds.
+export CLOCK_BALANCE_CELL      = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_ROUNDS    = 8
+export CLOCK_BALANCE_TOLERANCE = 10
 
 # ----------------------------------------------------------------------------
 # Routing and finishing
