@@ -35,8 +35,8 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 .PHONY: all ci ci-model ci-xcheck ci-signoff ci-flow early early-partition early-tile validate \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
         partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
-        partition-route partition-final partition-eco partition-timing-views partition-views partition-rules partition-clock \
-        partition-signoff ci-selftest
+        partition-route partition-final partition-eco partition-timing-views partition-views partition-rules \
+        partition-signoff partition-scan ci-selftest signoff
 
 all: ci-flow
 
@@ -177,12 +177,6 @@ partition-views: partition-eco
 	$(MAKE) partition-timing-views
 	cp $(PART_ECO)/6_final.gds $(PART_VIEWS)/rxa_partition.gds
 
-# Insertion delay and skew of core_clk at the partition's registers.
-partition-clock:
-	mkdir -p $(PART_REPORTS)
-	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/lib/clock_figures.tcl RUN_LOG_NAME_STEM=clock_figures \
-	  FIGURES_ODB=$(PART_ECO)/6_final.odb FIGURES_REPORT=$(PART_REPORTS)/clock.txt
-
 # Padding and clock trunk layers of the final layout.
 partition-rules:
 	mkdir -p $(PART_REPORTS)
@@ -190,7 +184,27 @@ partition-rules:
 	  --clock core_clk --layers M5 M6 --json $(PART_REPORTS)/rules.json
 
 partition-signoff: partition-views
-	$(SIGNOFF_RUN) signoff/rxa_partition.toml --out $(PART_HOME)/signoff
+	$(SIGNOFF_RUN) signoff/rxa_partition.toml --record --out $(PART_HOME)/signoff
+
+partition-scan: partition-eco
+	$(MAKE) scan-partition SCAN_PARTITION=$(PART_ECO)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Each level is rebuilt to GDS and every check runs, even after an earlier
+# one failed, so that one run lists every miss. The target fails when any
+# step failed.
+SIGNOFF_STEPS = partition-signoff partition-rules partition-scan \
+                tile-signoff tile-scan flat-timing clock-hierarchy ir-sum rules-m7
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
+	echo "every sign-off step passed"
 
 # ----------------------------------------------------------------------------
 # Tile

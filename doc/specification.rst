@@ -515,7 +515,11 @@ output to its own register and 637 ps from its register to a partition input,
 wire included. The partition's reset input ``core_rst_n`` keeps 600 ps,
 because it is ORed into every clock gate's enable and a gate's clock arrives
 about 180 ps ahead of the registers' clock. The top therefore has 337 ps to
-deliver it. The field read data (``mem_rdata`` and ``mem_rvalid``) leaves
+deliver it. No clock gate of the partition takes its enable from a port, since a gate
+is clocked about 120 ps ahead of the registers that it feeds. The access
+registers behind ``mem_valid`` therefore take the port in every cycle, and
+the slice buffer is built as section 4.3 states. The field read data
+(``mem_rdata`` and ``mem_rvalid``) leaves
 the macros through two selection levels and takes 500 ps, which the top can
 afford because loads and readouts are not on the row loop.
 
@@ -593,7 +597,25 @@ has 1,312 tracks over the 84 um bank height (pitch 64 nm), so the slice wires
 take 39% of them. The rows above and below the banks carry the top's other
 east-west buses.
 
-11.3 Sizes
+11.3 Partition
+--------------
+
+The partition's core holds its eight field macros (8.36 x 28 um, orientation
+MY) with their pins facing east into the logic of their lanes. Macro m holds
+lanes 4m to 4m+3 and stands at m x 11% of the core width from the west edge,
+even macros on the south edge and odd ones on the north edge. The macros
+block M1 to M4, so two macros in one column would leave only M6 and a gap of
+3.3 um for every wire that crosses the column. In the staggered order any
+vertical line meets at most one macro, and the shared logic (selection,
+replica registers, temperatures and the slice buffer) has the 31 um east of
+the last macro to itself, beside the signal pins.
+
+Every signal pin lies on M4 on the east edge. A mirrored copy keeps a layer's
+pins on its grid only when the partition height (61.56 um) is an odd
+multiple of half that layer's pitch, which holds for M4 (48 nm) and not for
+M6 (64 nm). The clock pin sits at the south-east corner.
+
+11.4 Sizes
 ----------
 
 The first estimate of the sizes is derived below. Cell areas are averages of

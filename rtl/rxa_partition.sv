@@ -87,21 +87,15 @@ module rxa_partition
   end
 
   // Memory access request
-  logic              mem_clk;
   logic              mem_write_q;
   logic              mem_sel_q;
   logic [7:0]        mem_addr_q;
   logic [BEAT_W-1:0] mem_wdata_q;
 
-  rxa_clock_gate u_mem_gate (
-    .clk       (core_clk),
-    .enable    (mem_valid),
-    .reset     (~core_rst_n),
-    .test_mode (test_mode),
-    .gated_clk (mem_clk)
-  );
-
-  always_ff @(posedge mem_clk) begin
+  // The access registers take the port in every cycle and count only with
+  // mem_valid_q. A clock gate enabled from mem_valid would have to see the
+  // port about 120 ps before the registers' clock.
+  always_ff @(posedge core_clk) begin
     mem_write_q <= mem_write;
     mem_sel_q   <= mem_sel;
     mem_addr_q  <= mem_addr;
