@@ -57,9 +57,17 @@ set start  [tcl::mathfunc::min {*}[dict values $means]]
 utl::info FLW 942 [format "Leaf nets before balancing: %d, %.1f to %.1f ps." \
   [dict size $leaves] $start $target]
 
+# The buffer stands at the leaf's driver, so the net above it is only a stub.
+# That net reaches no register and so counts as a trunk, which is held to
+# the trunk layers: a long one there took M6 from the signals.
 proc delay_leaf {net pins name} {
-  set first [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
-  lassign [$first getLocation] x y
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction==output"]
+  if {[llength $driver]} {
+    set source [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  } else {
+    set source [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+  }
+  lassign [$source getLocation] x y
   insert_buffer -buffer_cell $::balance_cell -load_pins $pins \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name $name -net_name ${name}_net
