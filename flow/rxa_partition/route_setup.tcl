@@ -5,9 +5,12 @@
 source $::env(FLOW_LIB)/padding.tcl
 source $::env(FLOW_LIB)/clock_layers.tcl
 
-# The strips east of the macro columns carry the lanes' horizontal buses,
-# and with the platform's 25% reserve on every layer global routing
-# overflowed there in 3,900 cells of horizontal layers. M2 keeps more of
-# its reserve for pin access.
+# The strips east of the macros carry the lanes' horizontal buses, and with
+# the platform's 25% reserve on every layer global routing overflowed there.
+# M2 keeps more of its reserve for pin access. M6 is 36% used on average but
+# full over the macros, and its straps are already blockages, so it keeps
+# little: at 10% it ended with an overflow of 75 (run C9), and the step after
+# power recovery stops on any overflow.
 set_global_routing_layer_adjustment M2 0.20
-set_global_routing_layer_adjustment M3-M6 0.10
+set_global_routing_layer_adjustment M3-M5 0.10
+set_global_routing_layer_adjustment M6 0.03

@@ -1,0 +1,70 @@
+======================================
+Partition Floorplan and Route (C6 to C9)
+======================================
+
+1. Runs
+=======
+
+The partition was rebuilt from synthesis in its own work area with
+``make partition-final`` after each change below. C6 to C8 ran on 6 threads
+in ``build/flow_part``, and C7 was a variant of C6 on 3 threads that stopped
+after global routing. C9 ran in a second work area (``PART_HOME``), on 4
+threads to placement and on 8 from the clock tree on. Global routing allows
+congestion and runs 30 iterations a pass, and no timing repair runs on its
+parasitics.
+
+2. Cause and fix
+================
+
+Macro columns
+-------------
+
+In C5 each of the four macro columns stood as a wall from the south edge
+to the north edge with a gap of 3.3 um. The macros block M1 to M4, so every
+wire between a lane strip and the shared logic east of it crossed a column
+on M6 or in the gap. At the cut x = 88 um, 962 nets crossed, and every
+overflowing routing cell of C5 lay over or beside a column.
+
+The macros now stand alternately on the south and north edges, so any
+vertical line meets at most one of them. At a pitch of 12.5% of the core
+width (C6) global routing still overflowed over and beside the northern
+macro at x = 105 um, which stood between the shared logic and the lanes
+west of it:
+
+.. code-block:: text
+
+   C6, second pass, iteration 10: 1,234 overflowing cells, 1,206 horizontal
+   C7, second pass, iteration 20: 10 overflowing cells, overflow 10
+
+At 11% (C7) the shared logic has the 31 um east of the last macro to
+itself, and the overflow fell to ten cells.
+
+Clock leaf balance
+------------------
+
+The tree builder balanced each gated net on its own. The registers behind
+the temperature and selection gates arrived up to 128 ps after those behind
+the trial source and update gates. ``flow/lib/clock_balance.tcl`` now puts
+whole buffers in front of the early leaf nets after the tree, and takes back
+any that pass the latest leaf by more than 10 ps. C8 placed each buffer at
+the first register of its leaf. The net above it then reached no register,
+counted as a trunk and was held to M5 and M6, and global routing stayed at
+300 to 400 overflowing cells east of the macros. From C9 on the buffer stands
+at the leaf's driver, so the trunk is a stub. On the tree of C6, the spread
+of register arrivals at SS (placement estimates) changed as below.
+
+============================== ========= =========
+Tree                           Spread    1st-99th
+============================== ========= =========
+as built                       128 ps    111 ps
+buffers at the first register  68 ps     33 ps
+buffers at the leaf's driver   37 ps     30 ps
+============================== ========= =========
+
+Gate enable from a port
+-----------------------
+
+After the balance in C8, the clock gate of the access registers, enabled
+from ``mem_valid``, missed setup by 89 ps. The registers now take the port
+in every cycle and count only with ``mem_valid_q``, as the slice buffer's
+ring already did. C9 has that RTL.
