@@ -11,7 +11,11 @@ read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_LIB)/padding.tcl
+
+# The incremental route and the router need the flow's layers and reserves,
+# which a fresh session does not have.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source $::env(BLOCK_DIR)/route_setup.tcl
 
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
