@@ -36,7 +36,7 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
         partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
         partition-route partition-final partition-eco partition-timing-views partition-views partition-rules \
-        partition-signoff partition-scan ci-selftest signoff
+        partition-signoff partition-scan ci-selftest signoff part-stages
 
 all: ci-flow
 
@@ -96,9 +96,10 @@ PART_VIEWS   = $(PART_HOME)/views
 PART_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk WORK_HOME=$(PART_HOME)
 PART_LEFS    = $(KIT_LEFS) $(foreach vt,SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# A changed hook removes the first database of its stage, and ORFS then
-# rebuilds that stage and every later one. ORFS itself rebuilds everything
-# from synthesis when config.mk changes.
+# A hook whose content changed since its stage was built removes the first
+# database of that stage, and ORFS then rebuilds the stage and every later
+# one. Each stage keeps the checksum of its hooks. ORFS itself rebuilds
+# everything from synthesis when config.mk or the RTL is newer.
 PART_FLOORPLAN_HOOKS = $(addprefix flow/,rxa_partition/outline.tcl rxa_partition/pins.tcl \
                          rxa_partition/floorplan.tcl rxa_partition/pdn.tcl lib/scan_replace.tcl)
 PART_PLACE_HOOKS     = $(addprefix flow/,rxa_partition/place.tcl lib/padding.tcl lib/scan_stitch.tcl)
@@ -106,27 +107,19 @@ PART_CTS_HOOKS       = $(addprefix flow/,rxa_partition/clock_setup.tcl rxa_parti
                          lib/scan_order.tcl)
 PART_ROUTE_HOOKS     = $(addprefix flow/,rxa_partition/route_setup.tcl lib/clock_layers.tcl)
 
-$(PART_HOME)/floorplan.stamp: $(PART_FLOORPLAN_HOOKS)
-	mkdir -p $(PART_RESULTS)
-	rm -f $(PART_RESULTS)/2_1_floorplan.odb
-	touch $@
+part_stage = sum=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+             if [ "$$(cat $(PART_HOME)/$(1).sum 2>/dev/null)" != "$$sum" ]; then \
+               rm -f $(PART_RESULTS)/$(3); echo $$sum > $(PART_HOME)/$(1).sum; \
+             fi
 
-$(PART_HOME)/place.stamp: $(PART_PLACE_HOOKS)
+part-stages:
 	mkdir -p $(PART_RESULTS)
-	rm -f $(PART_RESULTS)/3_1_place_gp_skip_io.odb
-	touch $@
+	@$(call part_stage,floorplan,$(PART_FLOORPLAN_HOOKS),2_1_floorplan.odb)
+	@$(call part_stage,place,$(PART_PLACE_HOOKS),3_1_place_gp_skip_io.odb)
+	@$(call part_stage,cts,$(PART_CTS_HOOKS),4_1_cts.odb)
+	@$(call part_stage,route,$(PART_ROUTE_HOOKS),5_1_grt.odb)
 
-$(PART_HOME)/cts.stamp: $(PART_CTS_HOOKS)
-	mkdir -p $(PART_RESULTS)
-	rm -f $(PART_RESULTS)/4_1_cts.odb
-	touch $@
-
-$(PART_HOME)/route.stamp: $(PART_ROUTE_HOOKS)
-	mkdir -p $(PART_RESULTS)
-	rm -f $(PART_RESULTS)/5_1_grt.odb
-	touch $@
-
-PART_STAMPS = $(addprefix $(PART_HOME)/,floorplan.stamp place.stamp cts.stamp route.stamp)
+PART_STAMPS = part-stages
 
 partition-cts: $(PART_STAMPS)
 	$(PART_ORFS) cts

@@ -559,6 +559,17 @@ column of top logic against the ports, the west partitions P0 (north) and P2
 south partitions. It carries the top's buses to the store and the east
 partitions, and the clock trunk from the west column to the centre.
 
+The tile as placed in run T10 is 566.8 x 146.3 um (3.87:1). The west column
+is 10.8 um wide and holds only the logic that faces the ports, chosen by a
+minimum net cut between the ports and the store. The store is 215.8 um wide
+and each partition 169.8 x 61.6 um. A band of 20 rows (5.4 um) runs along
+the north and south edges. Over the partitions it carries east-west top nets
+and repeaters beside the 11.88 um middle channel, and in the store it widens
+the rows above and below the banks. Between each outer bank and its
+partitions lies an edge strip of 14.04 um, which holds the slice registers
+facing those partitions, and the west strip also holds the readout return
+register. The pair channels between the banks of a pair are 13.5 um wide.
+
 M7 runs north-south, so no top-level wire can cross a partition east-west.
 Every east-west route of the top uses the middle channel or the store's
 region. A partition routes on M1 to M6 and the top on M1 to M7. M8 and M9

@@ -29,6 +29,15 @@ T3  135db76   tile       global place   0.0       0.0        n/a  n/r      n/a 6
 T4  n/r       tile       global route   -255      -138.6     n/a  459,116  n/a n/r
 T5  n/r       tile       global route   -302      -79.6      n/a  215,786  n/a n/r
 T6  n/r       tile       global route   -332      -81.8      n/a  18,159   n/a n/r
+T7  n/r       tile       global route   -246      -42.0      n/a  10,578   n/a 6,201
+T8  n/r       tile       global route   -265      -55.7      n/a  41,800   n/a n/r
+T9  n/r       tile       global route   -155      -30.7      n/a  1,101    n/a 6,201
+T10 n/r       tile       global route   -177      -27.2      n/a  800      n/a 6,201
+T10 n/r       tile       clock tree     -267      -1.86      +0.4 n/a      n/a 7,092
+T10 n/r       tile       route, tree    -278      -43.8      -58  3,576    n/a 7,092
+C6  d62b585   partition  global route   n/r       n/r        n/r  1,234    n/a n/r
+C7  d62b585   partition  global route   n/r       n/r        n/r  10       n/a n/r
+C8  e662ddd   partition  global route   -89       -0.17      +6.9 398      n/a n/r
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
@@ -44,7 +53,13 @@ The tile's overflow is the total overflow reported by the global router
 after two congestion iterations. Runs T1 to T3 used top RTL ahead of its
 commit. T1 left cells over the banks and was not routed. Runs T4 to T6 ran
 from flow scripts ahead of their commit (``runs/tile_route_trial.rst``),
-with timing on global-route parasitics before any repair there.
+with timing on global-route parasitics before any repair there. T7 to T10
+ran from the scripts of the commit that follows 1f4a442, with two
+congestion iterations. Their last row is a route trial on the clock tree's
+database. C6 to C8 are counted in overflowing routing cells at the last
+congestion report written, and their timing is from the clock tree stage
+(``runs/partition_route.rst``). C7 ran from the scripts of C6 with a macro
+pitch of 11% given on the command line.
 
 2. Records
 ==========

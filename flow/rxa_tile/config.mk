@@ -41,14 +41,19 @@ endif
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# A middle channel of 44 rows (11.88 um) stays inside the 12 um limit. The
-# pair channels take the bank pins of both banks and one crossbar stage, and
-# each store edge strip the slice registers and arbiter outputs. The west
-# column makes the tile about 560 um long.
+# A middle channel of 44 rows (11.88 um) stays inside the 12 um limit. A
+# band of 20 rows (5.4 um) along the north and south edges belongs to no
+# region over the partitions, so it adds east-west tracks beside the
+# channel, and in the store it widens the rows around the banks. The west
+# column holds only the fabric domain and the stream registers at the
+# ports, about 370 um2, so its width went to the pair channels, which take
+# the bank pins of both banks and one crossbar stage, and to the store edge
+# strips for the slice registers and arbiter outputs.
 export TILE_CHANNEL_ROWS    = 44
-export TILE_PAIR_CHANNEL    = 10.80
-export TILE_STORE_EDGE      = 8.64
-export TILE_COLUMN_WIDTH    = 32.40
+export TILE_EDGE_ROWS       = 20
+export TILE_PAIR_CHANNEL    = 13.50
+export TILE_STORE_EDGE      = 14.04
+export TILE_COLUMN_WIDTH    = 10.80
 
 export PRE_FLOORPLAN_TCL    = $(BLOCK_DIR)/outline.tcl
 export FOOTPRINT_TCL        = $(BLOCK_DIR)/pins.tcl
@@ -62,11 +67,54 @@ export MAX_ROUTING_LAYER    = M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-export PLACE_DENSITY         = 0.55
-# Timing-driven placement is off, and ports get no buffers before it. Both
-# add cells that belong to no region, which global placement can only put
-# outside both regions. The placement hook repairs once the regions are
-# removed.
-export GPL_TIMING_DRIVEN     = 0
+export PLACE_DENSITY         = 0.70
+# Timing-driven placement keeps none of its trial buffers, and ports get no
+# buffers before it, since such cells would belong to no region and global
+# placement can only put them outside both. The placement hook repairs once
+# the regions are removed.
+export GPL_TIMING_DRIVEN     = 1
+export GPL_KEEP_OVERFLOW     = 0
+# The routability mode estimates congestion over the whole core, where the
+# partitions' blocked layers read as overflow, so it inflated the store's
+# cells to twice their area and spread them over the bank pairs.
+export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+# The placement improver after legalisation ignores the padding of complex
+# cells, and the stage's own check then stopped on the cell that it moved.
+export ENABLE_DPO            = 0
+export TILE_PYTHON          ?= python3
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+# From the clock tree on, tile.mk sets CORNERS to slow and fast, so that
+# hold is repaired at the fast corner. The banks have one typical view for
+# both, and each corner reads the partition view written for it.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PARTITION_VIEWS)/rxa_partition_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                        $(PARTITION_VIEWS)/rxa_partition_fast.lib
+export HOLD_SLACK_MARGIN = 8
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival, so timing is repaired
+# after the tree with the SDC read again (clock_repair.tcl).
+export TILE_SDC               = $(PROJECT_DIR)/flow/sdc/rxa_tile_func.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE       = 30
+export CTS_CLUSTER_DIAMETER   = 60
+export CLOCK_TRUNK_LAYERS     = M6 M7
+export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_setup.tcl
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
+# Congestion is allowed so that a global route that still overflows is
+# written with its congestion report and can be judged.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose

@@ -49,14 +49,14 @@ set west_x      [expr {$core_llx + $::env(TILE_COLUMN_WIDTH)}]
 set store_x     [expr {$west_x + $partition_width}]
 set east_x      [expr {ceil(($store_x + $store_width) / 0.054 - 1e-6) * 0.054}]
 
-# Every layer is on-grid only, and the abstract's pins sit on the kit's M4
-# and M6 tracks. An upright copy keeps both on the tile's tracks at a
-# multiple of 0.192 um. A copy mirrored in x can keep only one layer there,
-# because the two layers' track offsets differ by half the common pitch, so
-# the south copies keep M4 (at a multiple of 0.048 um) and their M6 pins are
-# off-grid until the partition's pins use one layer.
-set north_y [expr {floor(($core_lly + $partition_height + $channel) / 0.192 + 1e-6) * 0.192}]
-set south_y [expr {ceil($core_lly / 0.048 - 1e-6) * 0.048}]
+# Every layer is on-grid only, and the abstract's signal pins sit on the
+# kit's M4 tracks. The partition's height is an odd multiple of half the M4
+# pitch, so a copy mirrored in x keeps them on the tile's tracks at any
+# multiple of 0.048 um. The upright copies stand at a multiple of 0.192 um,
+# which keeps the M6 supply pins on the tile's M6 tracks as well.
+set edge_rows [expr {$::env(TILE_EDGE_ROWS) * 0.270}]
+set north_y   [expr {floor(($core_lly + $edge_rows + $partition_height + $channel) / 0.192 + 1e-6) * 0.192}]
+set south_y   [expr {ceil(($core_lly + $edge_rows) / 0.048 - 1e-6) * 0.048}]
 
 #                  index  x        y        orientation
 set partition_places [list \

@@ -2,9 +2,10 @@
 # outline.tcl : tile outline from partition abstract and banks
 # ============================================================================
 
-# The height is two partitions and the middle channel. The width is the
-# west column, two partitions and the store, which holds four bank pairs
-# and an edge strip on each side for the arbiter and the slice registers.
+# The height is two partitions, the middle channel and a band of rows
+# along the north and south edges. The width is the west column, two
+# partitions and the store, which holds four bank pairs and an edge strip on
+# each side for the arbiter and the slice registers.
 set db         [ord::get_db]
 set micron     [[ord::get_db_block] getDbUnitsPerMicron]
 set row_height 0.270
@@ -21,10 +22,11 @@ set partition_height [expr {double([$partition getHeight]) / $micron}]
 set bank_width       [expr {double([$bank getWidth]) / $micron}]
 
 set channel      [expr {$::env(TILE_CHANNEL_ROWS) * $row_height}]
+set edge_rows    [expr {$::env(TILE_EDGE_ROWS) * $row_height}]
 set pair_width   [expr {2 * $bank_width + $::env(TILE_PAIR_CHANNEL)}]
 set store_width  [expr {2 * $::env(TILE_STORE_EDGE) + 4 * $pair_width}]
 set core_width   [expr {$::env(TILE_COLUMN_WIDTH) + 2 * $partition_width + $store_width}]
-set core_height  [expr {2 * $partition_height + $channel}]
+set core_height  [expr {2 * $partition_height + $channel + 2 * $edge_rows}]
 set core_width   [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set core_height  [expr {ceil($core_height / $row_height - 1e-6) * $row_height}]
 

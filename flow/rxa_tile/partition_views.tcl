@@ -34,6 +34,20 @@ close $sink
 read_sdc $view_sdc
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree estimate
+# ----------------------------------------------------------------------------
+# A placed partition has no clock tree yet, so its clock pin would carry the
+# whole clock net (717 fF) and an unbuffered insertion delay of 425 ps, and
+# the tile's leaf buffer then drove it with a slew of 1.2 ns. A tree is
+# built in this session alone, with the partition's own buffers, clusters
+# and trunk wire, so that the views show a root buffer and a buffered
+# insertion delay. The partition's database is not changed.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

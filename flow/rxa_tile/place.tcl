@@ -178,6 +178,72 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 
+# Repeaters on the nets between the west column and the store are put on
+# the straight line of their nets, over the partitions. Each is moved
+# north or south at the same x into the middle channel or an edge band,
+# whichever lies nearer the mean height of the other pins on its nets.
+# Moved only to the nearer rows, a repeater of a channel net could land in
+# an edge band, and its net then climbed over the partition on M3.
+proc pin_center_y {inst} {
+  set total 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        set box [$other getBBox]
+        set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
+        incr count
+      }
+    }
+    foreach term [$net getBTerms] {
+      set box [$term getBBox]
+      set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $total / $count : ""}]
+}
+
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rxa_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set height [[$inst getMaster] getHeight]
+  foreach box $partition_boxes {
+    if {$x < [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set below [expr {[$core yMin] + int(floor(double([$box yMin] - $height - [$core yMin]) / $row_height)) * $row_height}]
+    set above [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height)) * $row_height}]
+    set center [pin_center_y $inst]
+    if {$center eq ""} {
+      set center $y
+    }
+    set target [expr {abs($center - $below) < abs($center - $above) ? $below : $above}]
+    if {$target < [$core yMin] || $target + $height > [$core yMax]} {
+      set target [expr {$target == $below ? $above : $below}]
+    }
+    $inst setLocation $x $target
+    incr moved
+    break
+  }
+}
+utl::info FLW 985 "Moved $moved repair cells off the partitions."
+
 # Placement ran without timing, so setup is repaired once here, before the
 # flow's own repair after the clock tree.
 estimate_parasitics -placement

@@ -1,19 +1,16 @@
 # ============================================================================
-# regions.tcl : store fence for the top's core-domain logic
+# regions.tcl : west column and store regions by minimum cut
 # ============================================================================
 
-# Only port-facing logic stays in the west column, so the middle channel
-# carries the stream data, the register handshake and the scan links but no
-# control logic of the core domain. Every other top unit is fenced to the
-# store, where the banks, the partitions' pins and the exchange meet. Every
-# cell belongs to one of the two regions, because cells left outside both
-# never settled in global placement. The flow removes both regions after
+# The west column holds the logic that faces the ports and the store holds
+# the rest, and the split is the one that cuts the fewest netlist nets,
+# because every net between them takes a track of the middle channel.
+# Every cell belongs to a region, since cells left outside all of them never
+# settled in global placement. The placement hook removes the regions after
 # global placement.
 set block  [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
-
-set west_units {u_ahb_slave u_stream_in u_core_reset_sync u_fab_reset_sync}
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -25,110 +22,203 @@ proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-set west_region [odb::dbRegion_create $block tile_west]
-odb::dbBox_create $west_region [$core xMin] [$core yMin] [dbu $west_x] [$core yMax]
-set store_region [odb::dbRegion_create $block tile_store]
-odb::dbBox_create $store_region [dbu $store_x] [$core yMin] [dbu $east_x] [$core yMax]
+# The store's edge strips, between the partitions and the outer banks, are
+# regions of their own for the slice registers and the readout return.
+set bank_west [[[lindex $banks 0 1] getBBox] xMin]
+set bank_east [[[lindex $banks end 1] getBBox] xMax]
 
-set groups [dict create \
-  west  [odb::dbGroup_create $west_region tile_west] \
-  store [odb::dbGroup_create $store_region tile_store]]
+#                  name        x from          x to
+set region_boxes [list \
+  west       [$core xMin]    [dbu $west_x] \
+  west_edge  [dbu $store_x]  $bank_west \
+  store      $bank_west      $bank_east \
+  east_edge  $bank_east      [dbu $east_x]]
+
+set groups [dict create]
+foreach {name x_from x_to} $region_boxes {
+  set region [odb::dbRegion_create $block tile_$name]
+  odb::dbBox_create $region $x_from [$core yMin] $x_to [$core yMax]
+  dict set groups $name [odb::dbGroup_create $region tile_$name]
+}
 foreach entry $banks {
   [dict get $groups store] addInst [lindex $entry 1]
 }
 
 # ----------------------------------------------------------------------------
-# Named cells
+# Seeds
 # ----------------------------------------------------------------------------
-# Flops and clock gates keep their unit's name after flattening.
-set label [dict create]
+# Flops and clock gates keep their unit's name after flattening. The fabric
+# domain, the reset synchronisers and the stream registers that face the
+# ports are seeded west, and the units that serve the partitions and banks
+# are seeded to the store. Ports count as west and every pin of a partition
+# or a bank as store. The output buffer's entries stay west with their read
+# multiplexer, because out_data has only 562 ps after its 375 ps budget.
+# The readout's open flag is loaded from in_valid through the command
+# decoder, so it stays west too (placed at the store, it missed by 246 ps).
+set west_units  {u_ahb_slave u_core_reset_sync u_fab_reset_sync}
+set store_units {u_exchange u_arbiter u_store u_run_control}
+set west_registers {
+  u_stream_out.g_entry* u_stream_out.read_pointer* u_stream_out.fifo_count*
+  u_stream_in.beat_data* u_stream_in.beat_last* u_stream_in.in_ready*
+  u_stream_out.read_open*
+}
+
 set cells {}
+set index_of [dict create]
+set graph_cells [list "cell @west west" "cell @store store"]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] ne "CORE"} {
     continue
   }
+  set seed free
+  foreach pattern $west_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set seed west
+    }
+  }
+  if {$seed eq "free" && [regexp {^(u_[a-z0-9_]+)[.\[]} [$inst getName] -> unit]} {
+    if {$unit in $west_units} {
+      set seed west
+    } elseif {$unit in $store_units} {
+      set seed store
+    }
+  }
+  dict set index_of [$inst getName] [llength $graph_cells]
+  lappend graph_cells "cell [$inst getName] $seed"
   lappend cells $inst
-  if {[regexp {^(u_[a-z0-9_]+)[.\[]} [$inst getName] -> unit]} {
-    dict set label [$inst getName] [expr {$unit in $west_units ? "west" : "store"}]
-  }
 }
 
 # ----------------------------------------------------------------------------
-# Unnamed cells
+# Minimum cut
 # ----------------------------------------------------------------------------
-# A gate takes the region of the logic it drives when all of that logic
-# agrees, and failing that the region of the logic that drives it. A
-# partition pin counts as store, since every partition pin faces the store.
-# Gates on a port net and gates between both regions are shared and go to
-# the west region.
-proc neighbour_regions {label inst direction} {
-  set found {}
-  set settled 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL" || [$iterm isOutputSignal] != ($direction eq "loads")} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach other_iterm [$net getITerms] {
-      if {[$other_iterm isOutputSignal] == ($direction eq "loads")} {
-        continue
-      }
-      set other [$other_iterm getInst]
-      if {[[$other getMaster] isBlock]} {
-        lappend found store
-      } elseif {[dict exists $label [$other getName]]} {
-        set region [dict get $label [$other getName]]
-        if {$region ne "free"} {
-          lappend found $region
-        }
-      } else {
-        set settled 0
-      }
-    }
+# The cut counts the netlist nets between the two regions, which the middle
+# channel must carry. Clock, gated clock and test nets are buffered as trees
+# and are left out.
+set skipped {}
+foreach name {core_clk fab_clk scan_en test_mode} {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    lappend skipped $net
   }
-  return [list $settled [lsort -unique $found]]
 }
-
-set pending {}
 foreach inst $cells {
-  if {[dict exists $label [$inst getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend skipped [[$inst findITerm GCLK] getNet]
+  }
+}
+
+set graph_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || $net in $skipped} {
     continue
   }
-  set on_port 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getBTerms]] > 0} {
-      set on_port 1
+  set pins {}
+  if {[llength [$net getBTerms]] > 0} {
+    lappend pins 0
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins 1
+    } elseif {[dict exists $index_of [$inst getName]]} {
+      lappend pins [dict get $index_of [$inst getName]]
     }
   }
-  if {$on_port} {
-    dict set label [$inst getName] free
-  } else {
-    lappend pending $inst
+  set pins [lsort -integer -unique $pins]
+  if {[llength $pins] > 1} {
+    lappend graph_nets "net $pins"
   }
 }
 
-foreach direction {loads drivers} {
-  for {set pass 0} {$pass < 64 && [llength $pending] > 0} {incr pass} {
-    set waiting {}
-    foreach inst $pending {
-      lassign [neighbour_regions $label $inst $direction] settled found
-      if {[llength $found] > 1} {
-        dict set label [$inst getName] free
-      } elseif {[llength $found] == 1 && $settled} {
-        dict set label [$inst getName] [lindex $found 0]
-      } else {
-        lappend waiting $inst
+set graph_file  [file join $::env(RESULTS_DIR) tile_regions.graph]
+set labels_file [file join $::env(RESULTS_DIR) tile_regions.labels]
+set sink [open $graph_file w]
+puts $sink [join [concat $graph_cells $graph_nets] "\n"]
+close $sink
+file delete $labels_file
+utl::info FLW 975 [exec $::env(TILE_PYTHON) $::env(BLOCK_DIR)/region_cut.py $graph_file $labels_file]
+
+set label [dict create]
+foreach entry [lrange $graph_cells 2 end] {
+  lassign [split $entry " "] - name seed
+  if {$seed ne "free"} {
+    dict set label $name $seed
+  }
+}
+set source [open $labels_file]
+foreach line [split [string trim [read $source]] "\n"] {
+  lassign [split $line " "] name region
+  dict set label $name $region
+}
+close $source
+
+# ----------------------------------------------------------------------------
+# Store edge members
+# ----------------------------------------------------------------------------
+# Each slice register stands in the strip that faces its partition. The
+# readout return register, its select and its multiplexer join the west
+# strip, beside partition 0's slice register (the bank readout) and the
+# west partitions' field read pins. Placed by timing alone, that return
+# path crossed bank 0 three times, and the strip then overflowed M4 and M6.
+set edge_registers {
+  west_edge {u_store.readout_data* {u_store.g_slice\[0\].*} {u_store.g_slice\[2\].*}
+             u_stream_out.return_data* u_stream_out.returning* u_stream_out.source_part* u_stream_out.source_row*}
+  east_edge {{u_store.g_slice\[1\].*} {u_store.g_slice\[3\].*}}
+}
+set cone_roots {u_stream_out.return_data* u_stream_out.returning*}
+
+proc plain_name {inst} {
+  return [string map {"\\" ""} [$inst getName]]
+}
+
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Combinational fan-in up to the first register, macro or port.
+proc fan_in_cone {inst} {
+  set cone {}
+  set pending [list $inst]
+  while {[llength $pending]} {
+    set current [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach driver [[$iterm getNet] getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set source [$driver getInst]
+        set master [$source getMaster]
+        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE" || $source in $cone} {
+          continue
+        }
+        lappend cone $source
+        lappend pending $source
       }
     }
-    set progress [expr {[llength $waiting] < [llength $pending]}]
-    set pending $waiting
-    if {!$progress} {
-      break
+  }
+  return $cone
+}
+
+foreach inst $cells {
+  set name [plain_name $inst]
+  dict for {region patterns} $edge_registers {
+    if {[matches_any $name $patterns]} {
+      dict set label [$inst getName] $region
+      if {[matches_any $name $cone_roots]} {
+        foreach member [fan_in_cone $inst] {
+          dict set label [$member getName] $region
+        }
+      }
     }
   }
 }
@@ -136,17 +226,19 @@ foreach direction {loads drivers} {
 # ----------------------------------------------------------------------------
 # Region members
 # ----------------------------------------------------------------------------
-set counts [dict create west 0 store 0 free 0]
+set counts [dict create west 0 west_edge 0 store 0 east_edge 0]
+set areas  [dict create west 0.0 west_edge 0.0 store 0.0 east_edge 0.0]
 foreach inst $cells {
-  set region free
-  if {[dict exists $label [$inst getName]]} {
-    set region [dict get $label [$inst getName]]
+  set name [$inst getName]
+  if {![dict exists $label $name]} {
+    utl::error FLW 976 "$name has no region"
   }
+  set region [dict get $label $name]
+  set master [$inst getMaster]
   dict incr counts $region
-  if {$region eq "free"} {
-    set region west
-  }
+  dict set areas $region [expr {[dict get $areas $region] + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   [dict get $groups $region] addInst $inst
 }
-utl::info FLW 974 [format "Region cells: store %d, west %d, shared %d in the west column" \
-  [dict get $counts store] [dict get $counts west] [dict get $counts free]]
+dict for {region count} $counts {
+  utl::info FLW 974 [format "Region %-9s %6d cells, %6.0f um2" $region $count [dict get $areas $region]]
+}

@@ -35,7 +35,8 @@ TILE_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
 VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
-.PHONY: tile-views tile-floorplan tile-place tile-check tile-route-trial tile-image tile-early-placed
+.PHONY: tile-views tile-floorplan tile-place tile-cts tile-grt tile-route tile-check tile-route-trial \
+        tile-congestion tile-image tile-early-placed
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -46,14 +47,17 @@ $(TILE_VIEWS)/rxa_partition_placed.odb: $(PARTITION_PLACED)
 	mkdir -p $(TILE_VIEWS)
 	cp $< $@
 
-$(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib &: $(TILE_VIEWS)/rxa_partition_placed.odb $(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc
+VIEW_INPUTS = $(TILE_VIEWS)/rxa_partition_placed.odb $(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc \
+              $(TILE_PROJECT)/flow/rxa_tile/partition_views.tcl
+
+$(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib &: $(VIEW_INPUTS)
 	rm -f $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib
 	$(VIEW_FLOW) run CORNER=WC RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=views_slow VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=slow \
 	  VIEW_SDC=$(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc VIEW_LEF=$(TILE_VIEWS)/rxa_partition.lef
 	test -s $(TILE_VIEWS)/rxa_partition.lef && test -s $(TILE_VIEWS)/rxa_partition_slow.lib
 
-$(TILE_VIEWS)/rxa_partition_fast.lib: $(TILE_VIEWS)/rxa_partition_placed.odb $(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc
+$(TILE_VIEWS)/rxa_partition_fast.lib: $(VIEW_INPUTS)
 	rm -f $@
 	$(VIEW_FLOW) run CORNER=BC RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/partition_views.tcl \
 	  RUN_LOG_NAME_STEM=views_fast VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=fast \
@@ -64,14 +68,15 @@ $(TILE_VIEWS)/rxa_partition_fast.lib: $(TILE_VIEWS)/rxa_partition_placed.odb $(T
 # Synthesis, floorplan and placement
 # ----------------------------------------------------------------------------
 # ORFS does not count its hooks as prerequisites, so a change to one of the
-# floorplan scripts removes the first floorplan database, and every stage
-# after it is then rebuilt. Each stage's database stays in TILE_RESULT.
+# floorplan scripts or to the partition views removes the first floorplan
+# database, and every stage after it is then rebuilt. Each stage's
+# database stays in TILE_RESULT.
 TILE_FLOORPLAN_SCRIPTS = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/config.mk rxa_tile/outline.tcl \
-                           rxa_tile/pins.tcl rxa_tile/floorplan.tcl rxa_tile/regions.tcl lib/reserve_tracks.tcl \
+                           rxa_tile/pins.tcl rxa_tile/floorplan.tcl rxa_tile/regions.tcl rxa_tile/region_cut.py lib/reserve_tracks.tcl \
                            lib/scan_replace.tcl)
 TILE_PLACE_SCRIPTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl lib/padding.tcl)
 
-$(TILE_WORK)/floorplan.stamp: $(TILE_FLOORPLAN_SCRIPTS) | tile-views
+$(TILE_WORK)/floorplan.stamp: $(TILE_FLOORPLAN_SCRIPTS) $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib
 	rm -f $(TILE_RESULT)/2_1_floorplan.odb
 	touch $@
 
@@ -82,8 +87,29 @@ $(TILE_WORK)/place.stamp: $(TILE_PLACE_SCRIPTS)
 tile-floorplan: tile-views $(TILE_WORK)/floorplan.stamp
 	$(TILE_FLOW) $(TILE_RESULT)/2_floorplan.odb
 
+# Other checks read the latest placement from a fixed place.
 tile-place: tile-floorplan $(TILE_WORK)/place.stamp
 	$(TILE_FLOW) $(TILE_RESULT)/3_3_place_gp.odb
+	cp $(TILE_RESULT)/3_3_place_gp.odb $(TILE_WORK)/latest_place_gp.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+# Each stage keeps its database in TILE_RESULT (4_cts.odb, 5_1_grt.odb,
+# 5_2_route.odb) and starts from the one before it, so these targets do not
+# place again. From the clock tree on, repair sees both corners. Detailed
+# routing runs on M2 to M7 with M1 for pin access, and the reserved M7
+# tracks are obstructions from the floorplan on.
+TILE_LATE_FLOW = $(TILE_FLOW) CORNERS="slow fast"
+
+tile-cts:
+	$(TILE_LATE_FLOW) $(TILE_RESULT)/4_cts.odb
+
+tile-grt:
+	$(TILE_LATE_FLOW) $(TILE_RESULT)/5_1_grt.odb
+
+tile-route:
+	$(TILE_LATE_FLOW) $(TILE_RESULT)/5_2_route.odb
 
 # ----------------------------------------------------------------------------
 # Placed-design checks, picture and early sign-off
@@ -111,3 +137,13 @@ tile-route-trial:
 	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/lib/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 	  TRIAL_ODB=$(TILE_RESULT)/3_3_place_gp.odb TRIAL_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
 	  TRIAL_REPORT=$(TILE_REPORT)
+
+# Two congestion iterations keep the trial near ten minutes, against more
+# than an hour for the flow's thirty, which changed the tile's total by 2%.
+TILE_ROUTE_ITERATIONS ?= 2
+
+tile-congestion:
+	mkdir -p $(TILE_REPORT)
+	$(TILE_FLOW) run RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+	  TRIAL_ODB=$(TILE_RESULT)/3_3_place_gp.odb TRIAL_SDC=$(TILE_PROJECT)/flow/sdc/rxa_tile_func.sdc \
+	  TRIAL_REPORT=$(TILE_REPORT) TRIAL_ITERATIONS=$(TILE_ROUTE_ITERATIONS)
