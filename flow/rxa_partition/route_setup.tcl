@@ -14,16 +14,17 @@ set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M3-M5 0.10
 set_global_routing_layer_adjustment M6 0.03
 
-# The flow's incremental routes after global routing have no
-# -allow_congestion, so they stop on any overflow that the first route was
-# allowed to leave, even with power recovery and repair off. The flag is
-# added to them here, and the detailed router then sees the overflow.
-if {[info commands ::flow_global_route] eq ""} {
+# With repair and power recovery off, the flow's incremental routes after
+# global routing change nothing, yet they stop on the overflow that the
+# first route was allowed to leave (GRT-0116) or, with congestion allowed,
+# leave no routes for the parasitics that follow (EST-0005). They are
+# skipped in this stage. The ECO stage routes incrementally as usual.
+if {![info exists ::env(ECO_ODB)] && $::env(SKIP_INCREMENTAL_REPAIR)
+    && $::env(RECOVER_POWER) == 0 && [info commands ::flow_global_route] eq ""} {
   rename ::global_route ::flow_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" ni $args && "-end_incremental" ni $args} {
+      uplevel 1 [list ::flow_global_route {*}$args]
     }
-    uplevel 1 [list ::flow_global_route {*}$args]
   }
 }

@@ -36,7 +36,7 @@ VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
 .PHONY: tile-views tile-floorplan tile-place tile-cts tile-grt tile-route tile-check tile-route-trial \
-        tile-congestion tile-image tile-early-placed
+        tile-congestion tile-image tile-early-placed tile-final tile-signoff tile-scan
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -110,6 +110,18 @@ tile-grt:
 
 tile-route:
 	$(TILE_LATE_FLOW) $(TILE_RESULT)/5_2_route.odb
+
+tile-final:
+	$(TILE_LATE_FLOW) $(TILE_RESULT)/6_final.gds
+
+# Sign-off and the scan check of the finished tile, whose chains run through
+# the routed partition.
+tile-signoff: tile-final
+	$(SIGNOFF) run -j $(TILE_CORES) signoff/rxa_tile.toml --record --out $(TILE_PROJECT)/build/signoff/rxa_tile
+
+tile-scan: tile-final
+	$(MAKE) -f $(TILE_PROJECT)/Makefile scan-tile SCAN_TILE=$(TILE_RESULT)/6_final.odb \
+	  SCAN_TILE_PARTITION=$(TILE_PROJECT)/build/flow_part/results/asap7/rxa_partition/eco/6_final.odb
 
 # ----------------------------------------------------------------------------
 # Placed-design checks, picture and early sign-off

@@ -19,32 +19,35 @@ dots over the west partitions are repair buffers before legalisation.
 
 ## Status
 
-Trial netlist, not signed off. Both levels are synthesised at full size and
-placed on the designed floorplan at 937 ps. Both meet the trial target of
--47 ps at global placement, and neither routes yet. The figures below come
-from commit `afe3182` and the runs named in `runs/README.rst`.
+First full pass under way, not signed off. The partition has been rebuilt
+with staggered field macros, all pins on M4, balanced clock leaves and no
+clock gate enabled from a port, and has been taken through the clock tree
+and global routing (run C9). The tile has been placed, given a clock tree
+and global-routed as a trial (run T10), but neither level has a detailed
+route, GDS or full sign-off run yet. The figures below come from the runs
+named in `runs/README.rst`; C9 ran from commits 7fa31ab to 1f4a442 and T10
+from the flow scripts of 5a321c3.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
-| Throughput, conflict-free workload | at least 128 trials per cycle | 128.0 | bench `workload` |
-| Stall rate, random stimulus | reported | 16.7% | bench `random` |
+| Throughput, conflict-free workload | at least 128 trials per cycle | 128.0 | bench `workload`, 5a321c3 |
+| Stall rate, random stimulus | reported | 16.7% | bench `random`, 5a321c3 |
 | Mutants caught, all and control | 85% and 70% | 100% and 85% | `signoff --only mutants`, 86fca09 |
-| Coverage, lines and branches | 90% each | 99.7% and 99.3% | partition sign-off run, 7ce736e |
-| Partition setup at SS, placed, ideal clock | trial target -47 ps | -17.6 ps | run P6 |
-| Tile setup at SS, placed, ideal clock | trial target -47 ps | 0.0 ps (estimate, see T3) | run T3 |
-| Partition setup at SS after the clock tree | 0 | -82 ps (placement estimate) | run C5 |
-| Partition hold at FF after the clock tree | 0 | +5.9 ps two corners, -19.7 ps fast alone | run C5 |
-| Global route overflow, partition and tile | none | 1,057 cells; 121,118 | runs C5, T3 |
-| Partition cells | about 22,000 (plan) | 21,964 | run P6 |
+| Coverage, lines and branches | 90% each | 99.2% and 97.8% | `signoff --only coverage`, 65d8f6c |
+| Partition cells | about 22,000 (plan) | 22,262 | C9 synthesis |
 | Top cells of the tile | about 14,000 (plan) | 38,847 | tile synthesis at 5020f31 |
-| SLVT share | at most 25% | 6.2% partition, 8.4% top | runs C5, T3 |
+| Partition setup and hold after the clock tree | 0 | +1.2 ps at SS, +7.7 ps at FF (placement estimates) | run C9 |
+| Partition clock leaves after balancing | | 404 to 447 ps mean arrival at SS | run C9 |
+| Partition global route overflow | none | 97 (75 on M6) with a 10% M6 reserve | run C9 |
+| Tile global route overflow | none | 800 before the tree, 3,576 after it | run T10 |
+| Tile setup at SS after the clock tree | 0 | -267 ps (placement estimates) | run T10 |
+| Clock skew and insertion across the hierarchy | 100 ps and 600 ps | about 279 ps and 870 ps at SS (tile tree on partition view estimates) | run T10 |
+| SLVT share | at most 25% | 10.3% partition synthesis | run C9 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
-| Top middle channel width | at most 12 um | 11.88 um | run T3 |
-| Clock skew and insertion across the hierarchy | 100 ps and 600 ps | partition alone 134 ps spread, 453 ps insertion | run C5 |
-| Static IR drop, partition and top | 0.6% and 1.4% of the supply | 0.39% partition (own estimate); top not measured | run C5 |
-| Padding rule | no violation | 0 violations in 6,294 padded cells | run C5 |
-| Sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL on the clock-tree database (12 checks pass) | run C5 |
-| Sign-off, tile | SIGNOFF PASS | not run beyond lock, design, bench, mutants and early | CI |
+| Top middle channel width | at most 12 um | 11.88 um | run T10 |
+| Static IR drop, partition and top | 0.6% and 1.4% of the supply | not measured on a routed level | |
+| Scan shift through every chain | every chain | 6 of 6 partition, 33 of 33 tile (placed) | `make scan-partition`, `make scan-tile` |
+| Sign-off, partition and tile | SIGNOFF PASS | not run on a routed database | |
 
 The top is 2.8 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
@@ -55,21 +58,22 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 
 ## Open
 
-- Routing: the partition's global route overflows east of the macro columns,
-  and the tile's west middle channel carries about 660 nets between the west
-  column and the store against about 530 tracks (`runs/tile_trial_placement.rst`).
-- The partition's pins alternate M4 and M6, and the M6 pins of the mirrored
-  copies fall off the routing grid. All pins are to move to M4.
-- The partition's clock tree spreads its registers' arrivals over 134 ps,
-  beyond the tile's 100 ps skew limit, and the slice buffer's clock gate
-  enables miss setup by about 82 ps.
-- Gate-level simulation from a random start stops at time 0 on an assertion
-  of the request queue, which sees random state before reset has acted.
-- Detailed routing, GDS, hand-off views from a routed database, the tile's
-  IR drop and the full sign-off of both levels are the next work. Every
-  failing item of the partition's sign-off run is in `signoff/pending`.
+- Detailed routing, GDS, hand-off views from a routed database and the full
+  sign-off of both levels. The partition's route is the next run; the tile
+  still overflows after its clock tree.
+- The tile's clock tree: 9,175 hold buffers, and insertion and skew across
+  the hierarchy far beyond 600 ps and 100 ps. The trunk to the partition
+  clock pins is slow (`runs/tile_route_trial.rst`).
+- Tile setup misses: `in_valid` to `in_ready` and the exchange unit's
+  snapshot select, which repair buffered as a chain.
+- `scan_en` reaches 6,753 pins of the top unbuffered, because the functional
+  constraints hold it by case analysis.
+- Flat timing, the clock figures across the hierarchy, the IR sum and the
+  reserved M7 track check are written and self-tested but wait for routed
+  data. The static IR drop of either level is not measured.
 - Three surviving mutants that no port can show are listed with their
   reasons in `doc/verification.rst`.
+- RTL freeze is not declared.
 
 ## Documents
 
@@ -86,12 +90,15 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 
 | Command | Result |
 |---|---|
-| `make ci` | model self-tests; four-state check after reset; `signoff` lock, design, bench and mutants; partition synthesis, floorplan and global placement with its checks; early sign-off of both levels |
-| `make partition-gp`, `make partition-cts`, `make partition-grt` | the partition's flow up to a stage |
-| `make tile-place`, `make tile-early-placed` | the tile's placement and its early sign-off |
+| `make ci` | model self-tests; four-state check after reset; `signoff` lock, design, bench, coverage and mutants; partition synthesis, floorplan and global placement with its checks and scan shift simulation; early sign-off of both levels; self-tests of the project's checks |
+| `make signoff` | every level to GDS, `signoff run` on each and the project's checks (hours; its failures are the next work) |
+| `make partition-cts`, `make partition-grt`, `make partition-final` | the partition's flow up to a stage |
+| `make tile-place`, `make tile-cts`, `make tile-congestion` | the tile's placement, clock tree and route trial |
+| `make scan-partition`, `make scan-tile` | scan shift simulation through every chain |
+| `make flat-timing`, `make clock-hierarchy`, `make ir-sum`, `make rules-m7` | checks across the hierarchy on routed data |
 | `python3 tests/gen_cases.py` | regenerates the bench scripts in `tests/cases/` from the model |
 
-The test command is `make ci`, which `.ci/run` calls. It takes about 17
+The test command is `make ci`, which `.ci/run` calls. It takes about 20
 minutes on 8 threads.
 
 ## Tools
