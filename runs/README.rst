@@ -38,6 +38,7 @@ T10 n/r       tile       route, tree    -278      -43.8      -58  3,576    n/a 7
 C6  d62b585   partition  global route   n/r       n/r        n/r  1,234    n/a n/r
 C7  d62b585   partition  global route   n/r       n/r        n/r  10       n/a n/r
 C8  e662ddd   partition  global route   -89       -0.17      +6.9 398      n/a n/r
+C9  1f4a442   partition  global route   +1.2      0.0        +7.7 97       n/a n/r
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
@@ -57,7 +58,8 @@ with timing on global-route parasitics before any repair there. T7 to T10
 ran from the scripts of the commit that follows 1f4a442, with two
 congestion iterations. Their last row is a route trial on the clock tree's
 database. C6 to C8 are counted in overflowing routing cells at the last
-congestion report written, and their timing is from the clock tree stage
+congestion report written, C9 in the router's total overflow, and their
+timing is from the clock tree stage
 (``runs/partition_route.rst``). C7 ran from the scripts of C6 with a macro
 pitch of 11% given on the command line.
 
@@ -72,6 +74,9 @@ Record                           Decision
 partition_trial_placement.rst    RTL restructured for the update and selection
                                  stages; area script for ABC; macro columns kept
                                  evenly spaced
+partition_route.rst              field macros staggered at an 11% pitch; clock
+                                 leaves balanced; no gate enabled from a port;
+                                 the flow's empty incremental routes skipped
 partition_clock_route.rst        scan chains regrouped by leaf clock net after
                                  the tree; reset budget of 600 ps in the
                                  partition; gate clock delay withdrawn; global

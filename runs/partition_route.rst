@@ -68,3 +68,50 @@ After the balance in C8, the clock gate of the access registers, enabled
 from ``mem_valid``, missed setup by 89 ps. The registers now take the port
 in every cycle and count only with ``mem_valid_q``, as the slice buffer's
 ring already did. C9 has that RTL.
+
+Incremental routes
+------------------
+
+Global routing with congestion allowed ended with an overflow of 97 (75 on
+M6, in cells over the macros), which detailed routing can absorb. The
+flow's incremental route after power recovery then stopped the stage on it:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+With ``-allow_congestion`` added to it, the route left nothing for the
+parasitics that follow (EST-0005). Repair and power recovery are off in
+this stage, so those incremental routes change nothing, and
+``route_setup.tcl`` now skips them outside the ECO stage. The reserve on M6
+was cut from 10% to 3% at the same time, and the resource table of the next
+route showed no change on M6, so that setting is not yet understood.
+
+3. Result
+=========
+
+The figures of the runs are listed below, at the slow corner for setup and
+the fast corner for hold, with placement estimates after the tree.
+
+=========================== ========== ========== ========== ==========
+Figure                      C6         C7         C8         C9
+=========================== ========== ========== ========== ==========
+macro pitch                 12.5%      11%        11%        11%
+clock leaf balance          no         no         at first   at driver
+                                                  register
+setup after the tree        n/r        n/r        -89 ps     +1.2 ps
+hold after the tree         n/r        n/r        +6.9 ps    +7.7 ps
+hold buffers                n/r        n/r        2,249      1,799
+global route, overflowing   1,234      10         398        18
+cells at the last report
+global route overflow       n/r        n/r        n/r        97
+=========================== ========== ========== ========== ==========
+
+4. Unchecked and open
+=====================
+
+C9 is being routed in detail from the commit that skips the incremental
+routes. Detailed routing, GDS, the ECO stage, the hand-off views and the
+partition's sign-off run on a routed database have not run yet. The register
+spread of C9 after the tree was read from the balance script's leaf means
+(404 to 447 ps) and not from an arrival report of every register.
