@@ -32,10 +32,12 @@ from the flow scripts of 5a321c3.
 |---|---|---|---|
 | Throughput, conflict-free workload | at least 128 trials per cycle | 128.0 | bench `workload`, 5a321c3 |
 | Stall rate, random stimulus | reported | 16.7% | bench `random`, 5a321c3 |
-| Mutants caught, all and control | 85% and 70% | 100% and 85% | `signoff --only mutants`, 86fca09 |
-| Coverage, lines and branches | 90% each | 99.2% and 97.8% | `signoff --only coverage`, 65d8f6c |
+| Mutants caught, all and control | 85% and 70% | 100% and 85% | CI at 5a321c3 |
+| Coverage, lines and branches | 90% each | 99.2% and 97.8% | CI at 5a321c3 |
 | Partition cells | about 22,000 (plan) | 22,262 | C9 synthesis |
 | Top cells of the tile | about 14,000 (plan) | 38,847 | tile synthesis at 5020f31 |
+| Partition setup at SS, placed, ideal clock | trial target -47 ps | -33.8 ps (TNS -4.3 ns) | CI flow at 5a321c3 |
+| Tile setup at SS, placed | trial target -47 ps | -202 ps (one endpoint, `in_valid` to `in_ready`) | run T10 |
 | Partition setup and hold after the clock tree | 0 | +1.2 ps at SS, +7.7 ps at FF (placement estimates) | run C9 |
 | Partition clock leaves after balancing | | 404 to 447 ps mean arrival at SS | run C9 |
 | Partition global route overflow | none | 97 (75 on M6) with a 10% M6 reserve | run C9 |
