@@ -83,7 +83,18 @@ flow's incremental route after power recovery then stopped the stage on it:
 With ``-allow_congestion`` added to it, the route left nothing for the
 parasitics that follow (EST-0005). Repair and power recovery are off in
 this stage, so those incremental routes change nothing, and
-``route_setup.tcl`` now skips them outside the ECO stage. The reserve on M6
+``route_setup.tcl`` now skips them outside the ECO stage. The next attempt
+got past them and stopped on the same error after antenna repair, which had
+found no violation:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   estimate_parasitics -global_routing
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Antenna repair is now skipped in the global route stage and left to the
+detailed route, which has not yet been run with it. The reserve on M6
 was cut from 10% to 3% at the same time, and the resource table of the next
 route showed no change on M6, so that setting is not yet understood.
 
@@ -110,8 +121,9 @@ global route overflow       n/r        n/r        n/r        97
 4. Unchecked and open
 =====================
 
-C9 is being routed in detail from the commit that skips the incremental
-routes. Detailed routing, GDS, the ECO stage, the hand-off views and the
-partition's sign-off run on a routed database have not run yet. The register
+C9 stopped three times at the end of global routing, each time after a
+route of 21 minutes with an overflow of 97, and no database of that stage
+was written. Detailed routing, GDS, the ECO stage, the hand-off views and
+the partition's sign-off run on a routed database have not run yet. The register
 spread of C9 after the tree was read from the balance script's leaf means
 (404 to 447 ps) and not from an arrival report of every register.

@@ -28,3 +28,10 @@ if {![info exists ::env(ECO_ODB)] && $::env(SKIP_INCREMENTAL_REPAIR)
     }
   }
 }
+
+# Antenna repair after a route with allowed overflow left no routes for the
+# parasitics that follow (EST-0005, run C9), though it found no violation.
+# Antennas are repaired after detailed routing instead.
+if {![info exists ::env(ECO_ODB)]} {
+  set ::env(SKIP_ANTENNA_REPAIR) 1
+}
