@@ -12,10 +12,10 @@ interface.
 
 ![placed tile](runs/tile_placed.png)
 
-The picture is the globally placed tile of run T2: the four partitions west
-and east, the coupling store's four bank pairs at the centre with the top's
-logic fenced around them, and the port-facing units in the west column. The
-dots over the west partitions are repair buffers before legalisation.
+The picture is the globally placed tile of run T10 (`make tile-image`): the
+four partitions west and east, the eight banks at the centre with the top's
+logic gathered around the two middle pair channels, the 10.8 um west column
+at the ports, and the edge bands along the north and south edges.
 
 ## Status
 
