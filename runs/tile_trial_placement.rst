@@ -101,7 +101,7 @@ placed WNS                  -396 ps      -927 ps      -243 ps
 placed TNS                  -60.9 ns     -356 ns      -102.6 ns
 =========================== ============ ============ ============
 
-The placed picture (``tile_placed.png``) is of T2. T3 differs from it only
+The placed picture of T2, now replaced in ``tile_placed.png`` by that of T10, showed the regions as described here. T3 differs from it only
 in cell sizes and 17 buffers. The regions did what they were meant to do:
 the channel is empty of logic and every named unit sits in its region. Routing did not improve. The cells
 over the partitions and banks in T2 are the 2,332 buffers that
