@@ -38,7 +38,7 @@ T10 n/r       tile       route, tree    -278      -43.8      -58  3,576    n/a 7
 C6  d62b585   partition  global route   n/r       n/r        n/r  1,234    n/a n/r
 C7  d62b585   partition  global route   n/r       n/r        n/r  10       n/a n/r
 C8  e662ddd   partition  global route   -89       -0.17      +6.9 398      n/a n/r
-C9  1f4a442   partition  global route   +1.2      0.0        +7.7 97       n/a n/r
+C9  051dc4c   partition  global route   +1.2      0.0        +7.7 97       n/a n/r
 === ========= ========== ============== ========= ========== ==== ======== === ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing

@@ -94,7 +94,9 @@ found no violation:
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 Antenna repair is now skipped in the global route stage and left to the
-detailed route, which has not yet been run with it. The reserve on M6
+detailed route. With that, the fourth attempt (commit 051dc4c) completed
+the stage in 20.6 minutes on 8 threads and wrote its database, with the
+same overflow of 97. The reserve on M6
 was cut from 10% to 3% at the same time, and the resource table of the next
 route showed no change on M6, so that setting is not yet understood.
 
@@ -122,8 +124,10 @@ global route overflow       n/r        n/r        n/r        97
 =====================
 
 C9 stopped three times at the end of global routing, each time after a
-route of 21 minutes with an overflow of 97, and no database of that stage
-was written. Detailed routing, GDS, the ECO stage, the hand-off views and
-the partition's sign-off run on a routed database have not run yet. The register
+route of 21 minutes with an overflow of 97, before the fourth attempt wrote
+the stage's database. Timing on global-route parasitics was not reported,
+since the flow skips its metrics. Detailed routing, GDS, the ECO stage, the
+hand-off views and the partition's sign-off run on a routed database have
+not run yet. The register
 spread of C9 after the tree was read from the balance script's leaf means
 (404 to 447 ps) and not from an arrival report of every register.

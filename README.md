@@ -23,11 +23,11 @@ First full pass under way, not signed off. The partition has been rebuilt
 with staggered field macros, all pins on M4, balanced clock leaves and no
 clock gate enabled from a port, and has been taken through the clock tree
 and a global route with an overflow of 97 (run C9). The stage after that
-route stopped in the flow's own steps three times, so no global-route
-database exists yet (`runs/partition_route.rst`). The tile has been placed, given a clock tree
+route stopped in the flow's own steps three times before the fourth attempt
+wrote the stage's database (`runs/partition_route.rst`). The tile has been placed, given a clock tree
 and global-routed as a trial (run T10), but neither level has a detailed
 route, GDS or full sign-off run yet. The figures below come from the runs
-named in `runs/README.rst`; C9 ran from commits 7fa31ab to 1f4a442 and T10
+named in `runs/README.rst`; C9 ran from commits 7fa31ab to 051dc4c and T10
 from the flow scripts of 5a321c3.
 
 | Target | Bound | Measured | Source |
@@ -63,10 +63,9 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 ## Open
 
 - Detailed routing, GDS, hand-off views from a routed database and the full
-  sign-off of both levels. The partition's global route stage has stopped on
-  the flow's incremental routes and then on its antenna repair (EST-0005);
-  the fix of the last stop has not run yet. The tile still overflows after
-  its clock tree.
+  sign-off of both levels. The partition's global route stage is complete
+  (overflow 97) and its detailed route is the next run. The tile still
+  overflows after its clock tree.
 - `make signoff` builds the tile against views of the placed partition,
   while the tile's sign-off configuration reads the routed partition's
   views.
