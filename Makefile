@@ -87,13 +87,15 @@ clean-partition:
 # Partition to GDS and hand-off views
 # ----------------------------------------------------------------------------
 # The routed partition is built in a work area of its own, beside the placed
-# one that CI reads. These runs are meant for NUM_CORES=6.
+# one that CI reads. These runs are meant for NUM_CORES=6. PART_FLAGS passes
+# further options to ORFS, for example -o FILE to keep a stage whose input
+# changed in a way that does not concern it.
 PART_HOME    = $(BUILD)/flow_part
 PART_RESULTS = $(PART_HOME)/results/asap7/rxa_partition/base
 PART_REPORTS = $(PART_HOME)/reports/asap7/rxa_partition/base
 PART_ECO     = $(PART_HOME)/results/asap7/rxa_partition/eco
 PART_VIEWS   = $(PART_HOME)/views
-PART_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk WORK_HOME=$(PART_HOME)
+PART_ORFS    = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/rxa_partition/config.mk WORK_HOME=$(PART_HOME) $(PART_FLAGS)
 PART_LEFS    = $(KIT_LEFS) $(foreach vt,SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # A hook whose content changed since its stage was built removes the first

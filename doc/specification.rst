@@ -615,14 +615,16 @@ east-west buses.
 --------------
 
 The partition's core holds its eight field macros (8.36 x 28 um, orientation
-MY) with their pins facing east into the logic of their lanes. Macro m holds
-lanes 4m to 4m+3 and stands at m x 11% of the core width from the west edge,
-even macros on the south edge and odd ones on the north edge. The macros
-block M1 to M4, so two macros in one column would leave only M6 and a gap of
-3.3 um for every wire that crosses the column. In the staggered order any
-vertical line meets at most one macro, and the shared logic (selection,
-replica registers, temperatures and the slice buffer) has the 31 um east of
-the last macro to itself, beside the signal pins.
+MY) in one row on the south edge, with their pins facing east into the logic
+of their lanes. Macro m holds lanes 4m to 4m+3 and stands at m x 11% of the
+core width from the west edge. The macros block M1 to M4, so the 30 um above
+the row carry the horizontal buses between the lanes and the shared logic on
+every layer. Two macros in one column would leave only M6 and a gap of
+3.3 um for every wire that crosses the column, and a staggered order left
+the same gap as the only band free at every x, where the detailed route
+failed. The shared logic (selection, replica registers, temperatures and the
+slice buffer) has the 31 um east of the last macro to itself, beside the
+signal pins.
 
 Every signal pin lies on M4 on the east edge. A mirrored copy keeps a layer's
 pins on its grid only when the partition height (61.56 um) is an odd

@@ -18,7 +18,10 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/rxa_pkg.sv \
                        $(PROJECT_DIR)/rtl/rxa_field_ram.sv \
                        $(PROJECT_DIR)/rtl/rxa_xorshift32.sv \
                        $(PARTITION_RTL)
-export SDC_FILE      = $(PROJECT_DIR)/flow/sdc/rxa_partition_func.sdc
+# The flow repairs to the functional constraints with the test pins left
+# free (rxa_partition_flow.sdc); sign-off reads the mode files.
+export PARTITION_FUNC_SDC = $(PROJECT_DIR)/flow/sdc/rxa_partition_func.sdc
+export SDC_FILE      = $(PROJECT_DIR)/flow/sdc/rxa_partition_flow.sdc
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
@@ -72,9 +75,11 @@ export SETUP_SLACK_MARGIN = 5
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival, so timing is repaired
 # after the tree with the SDC read again (clock_repair.tcl).
-export PARTITION_SDC          = $(PROJECT_DIR)/flow/sdc/rxa_partition_func.sdc
+export PARTITION_SDC          = $(PROJECT_DIR)/flow/sdc/rxa_partition_flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+# SLVT clock buffers: the LVT tree of run C9 reached its leaves at 404 to
+# 447 ps, and the top's tree adds about 230 ps, against 600 ps in all.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Clusters of up to 30 sinks within 60 um gave a register spread of 100 ps
 # at the slow corner, against 132 ps with the builder's own choice.
 export CTS_CLUSTER_SIZE       = 30
