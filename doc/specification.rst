@@ -662,7 +662,9 @@ tile area                  about 555 x 136 um = 75,000 um2, about 4.1:1
 The partition grid has M1 rails and M5 and M6 straps, with its pins on M6.
 The top grid has M7, M8 and M9 straps and joins the partitions' M6 pins. Only
 minimum-width M7 lines fit between two reserved M7 tracks, so M7 power is
-groups of three such lines placed off the reserved tracks.
+single lines on the middle free track of a gap, a VDD line every 2.56 um and
+its VSS line halfway between. M8 and M9 carry 1.6 um straps every 5.4 um for
+each net, and every 16 um bump pad covers three straps of its net.
 
 The static drop limit of 2% of the supply on each rail is split as 0.6% in
 the partition and 1.4% in the top, because the top's grid carries the whole

@@ -1,6 +1,6 @@
-=======================================
-Run I1: Static IR Drop Before Routing
-=======================================
+=============================================
+Runs I1 to I4: Static IR Drop Before Routing
+=============================================
 
 1. Result
 =========
@@ -112,3 +112,139 @@ session starts, and that case runs in the hierarchy self-test.
     IR estimate before routing: VDD            0.508        423.039    423.548
     IR estimate before routing: VSS            0.449        261.304    261.753
     Estimate before routing, both levels: IR ESTIMATE FAIL
+
+5. Runs I2 to I4: cause
+=======================
+
+The voltages that run I1 wrote at the instances' pins show two faults. The
+first is local. Every instance above 8 mV of VDD drop in the store stands
+in the row next to a bank, and the rest of the store lies between 4 and
+7 mV. The worst rows are listed below, from the voltage files of I1.
+
+========== ======== ==================== ============================
+Rail       Row y um Instances over 8 mV  Worst drop
+========== ======== ==================== ============================
+VDD        30.24    305                  21.79 mV at x = 335.745 um
+VDD        116.10   239                  16.96 mV at x = 240.246 um
+VSS        30.51    135                  15.54 mV at x = 333.126 um
+VSS        115.83   113                  12.99 mV at x = 286.443 um
+========== ======== ==================== ============================
+
+The banks' grid had a halo of 1.0 um, and the rails of these rows lie
+0.63 to 0.69 um from a bank, so pdngen left them without via stacks to M5
+along the whole length of the bank row. Each such rail was fed only in the
+pair channels, and the worst point lies at the middle of the unfed span,
+where two banks of neighbouring pairs abut (banks 5 and 6, 35 um). The
+drop of I1 was therefore made in the M1 and M2 rails, not in the M5 and M6
+straps that section 4 names, and a stronger grid above M5 would not have
+removed it.
+
+The second fault lies in the M7 lines. The grid asked for three lines of
+each net in one gap between reserved tracks, but pdngen drops an M7 line
+that stands at minimum spacing from a reserved-track obstruction or from
+another M7 line. Only one line of each group was built, so M7 held one
+0.032 um line per net every 5.12 um. Its offset had been counted to the
+line's edge, while pdngen counts it to the centre, so that line also sat
+between two routing tracks. With the rails fixed, the M7 run between an M8
+strap and the M6 straps 5.4 um away set most of the remaining drop in the
+store. In the west column the VSS current came from bumps 23 um further
+east over M8 straps every 10.8 um, and each VSS pad covered a single M9
+strap (416 feed points against 832 for VDD).
+
+6. Grid changes and results
+===========================
+
+Each run rebuilt the grid on a copy of T14's clock tree database. The old
+supply wires and pins were removed and ``pdngen`` ran with the grid script
+of that run. The placement is T14's. Runs I2 and I3 ran the tile's session
+of the estimate alone, with the partition power of 62.82 mW from the
+partition's session of I1. Run I4 is the make target on the grid that is
+now in ``flow/rxa_tile/pdn.tcl``::
+
+    make -f scripts/hier.mk ir-estimate IR_BUILD=build/ir4/i2 \
+      IR_TILE_ODB=build/ir4/g4/4_cts.odb IR_SOURCES=build/ir4/g4/rxa_tile.toml IR_THREADS=3
+
+The changes of each run and the top's worst drop are given below, in
+percent of the 0.7 V supply. Every change is kept in the runs after it.
+
+=== ============================================ ======= ======= ================================
+Run Grid change                                  VDD %   VSS %   Worst location (VDD, VSS)
+=== ============================================ ======= ======= ================================
+I1  T14's grid                                   3.113   2.220   (335.745, 30.240), (333.126,
+                                                                 30.510), rows beside banks 5
+                                                                 and 6
+I2  bank halo 0.27 um, M7 line on a track        1.291   1.620   (295.272, 143.640) north band,
+                                                                 (9.153, 87.750) west column
+I3  M8 and M9 straps of 1.6 um every 5.4 um      1.059   0.918   (212.760, 96.660) pair channel
+    per net, feed points regenerated                             0, (9.153, 87.750) west column
+I4  M7 line every 2.56 um per net                0.852   0.797   (212.760, 96.660) pair channel
+                                                                 0, (9.153, 87.750) west column
+=== ============================================ ======= ======= ================================
+
+With the partition's 0.508% and 0.449% of I1, the sum of I4 is 1.361% on
+VDD and 1.246% on VSS against 2%. The make target ends as follows::
+
+    IR estimate before routing: VDD            0.508          0.852      1.361
+    IR estimate before routing: VSS            0.449          0.797      1.246
+    IR estimate before routing: Limit           0.60           1.40       2.00
+    Estimate before routing, both levels: IR ESTIMATE PASS
+
+The feed points of the sign-off configuration were written again by
+``scripts/feed_points.tcl`` from the database of I4. Every 16 um pad now
+covers three M9 straps of its net, which gives 1,248 points for each rail.
+The worst point of I4 is the end cap at the west end of a row in pair
+channel 0, beside bank 0, and the store's worst drops lie between 5.5 and
+6 mV with no single region ahead.
+
+7. Rules and tracks
+===================
+
+The new grid was held to the rules below. The cut pitches and strap
+widths are those that passed the deck, and the spacings are the
+technology LEF's.
+
+======================== ======================== =================================
+Item                     Rule                     Grid of I4
+======================== ======================== =================================
+V6 cuts, M6 to M7        45 nm apart at least     pitch 0.078 um, 46 nm apart
+V7 cuts, M7 to M8        46 nm apart at least     pitch 0.078 um, 46 nm apart
+V8 cuts, M8 to M9        pitch 0.114 um           pitch 0.114 um, 14 x 14 a crossing
+M8 and M9 straps         1.6 um passed            1.6 um, 1.1 um apart (1.0 needed)
+M7 lines                 off reserved tracks      0 of 24,011 M7 supply shapes on or
+                                                  within 0.032 um of one, nearest
+                                                  0.096 um
+M6 over the banks        no more than before      212 of 1,312 tracks, as in I1
+======================== ======================== =================================
+
+The reserved-track count and the M6 count were made in an OpenROAD session
+on the database, from every VDD and VSS wire and via shape on the layer.
+A reserved track is every fourth kit track from the die edge (0.016 um,
+then every 0.256 um), and an M6 track over the bank height (31.2 to
+115.2 um) counts as taken where a minimum-width wire on it would break
+the spacing to a supply shape over a bank (0.072 um beside a 0.288 um
+strap). The check was seen to fail on a copy of the database with one VDD
+M7 wire on the reserved track at 25.616 um and one 0.016 um beside the
+track at 51.216 um. It reported one shape on a reserved track and one
+closer than 0.032 um, and ended with exit status 1. An extra 0.288 um M6
+strap over bank 5 in the same copy raised the M6 count to 220.
+
+The M6 straps are unchanged. M7 power now takes 443 of the 6,642 free M7
+tracks (6.7%) against 222 (3.3%) before, and every line stands on a
+routing track. The vias per net rose from 2,931 to 5,817 on V6, from 1,443
+to 5,994 on V7 and from 676 to 2,835 on V8.
+
+8. Not run or open
+==================
+
+The grid was not built by the flow's floorplan stage, and no placement,
+routing, GDS or DRC deck has run on it. The estimate rests on T14's
+placement, while the placement of the store is still changing. Run I1's
+exclusions stand: no decap, no routed parasitics, no workload activity,
+no macro Liberty power. Sign-off adds that power to its macro figures,
+about 5.9 mW for each field macro at default activity, so it will see
+more current than I4. The partition's own macro grid keeps a halo of
+1.0 um, and whether it strands rails beside the field macros was not
+looked at. The project's reserved-track rule script skips supply nets, so
+the grid's M7 lines are covered only by the session count above. Until
+the tile runs its floorplan again, ``make ir-estimate`` on the tile's
+flow database pairs T14's grid with the new feed points.
