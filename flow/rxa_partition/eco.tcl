@@ -12,12 +12,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The incremental route and the router need the flow's layers and reserves,
-# which a fresh session does not have.
-source $::env(PLATFORM_DIR)/fastroute.tcl
-source $::env(BLOCK_DIR)/route_setup.tcl
-
-set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 
 # ----------------------------------------------------------------------------
@@ -35,61 +29,66 @@ puts "ECO start"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Only cells that the repair adds or resizes move. Every net on their pins
-# loses its wires and is routed again, since the router keeps the rest.
-if {$setup_slack < 0 || $hold_slack < $::env(HOLD_SLACK_MARGIN)} {
+# Setup is repaired by threshold swaps alone. The kit's threshold flavours
+# of one cell share a layout, so every wire stays and no route runs. A repair that
+# also resized and buffered (run C10) rerouted its 3,335 touched nets with
+# the guides of every net, and the router began to route the whole block
+# again over the existing wires (412,287 violations at 30% of the first
+# pass). Hold buffers wait for an incremental route that keeps the other
+# nets' wires.
+# A master swap reports its nets to the global router, which crashes when
+# no route was started (signal 11 in addDirtyNet), so an incremental route
+# is opened and never closed.
+if {$setup_slack < 0} {
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  source $::env(BLOCK_DIR)/route_setup.tcl
+  global_route -start_incremental
+
+  set block [ord::get_db_block]
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
+    dict set before [$inst getName] [$inst getMaster]
   }
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -verbose
 
-  remove_fillers
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  detailed_placement
-  global_route -end_incremental
-
-  set touched {}
+  # The threshold swap also picks stronger cells of another width (75 in
+  # C10), whose pins no longer meet the wires. Each such cell keeps its old
+  # size in the new flavour.
+  set restored 0
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    if {![dict exists $before $name]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
+    set old_master [dict get $before $name]
+    set new_master [$inst getMaster]
+    if {[$new_master getWidth] == [$old_master getWidth]} {
+      continue
     }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    regexp {_ASAP7_75t_([A-Z]+)$} [$new_master getName] -> flavour
+    regsub {_ASAP7_75t_[A-Z]+$} [$old_master getName] "_ASAP7_75t_$flavour" same_size
+    set master [[ord::get_db] findMaster $same_size]
+    if {$master eq "NULL" || [$master getWidth] != [$old_master getWidth]} {
+      set master $old_master
     }
+    $inst swapMaster $master
+    incr restored
   }
-  utl::info FLW 971 "ECO reroutes [dict size $touched] nets."
-
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
+  utl::info FLW 972 "$restored resized cells kept their old size."
 }
+
+puts "ECO end"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # ----------------------------------------------------------------------------
 # Result
