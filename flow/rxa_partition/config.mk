@@ -22,6 +22,9 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/rxa_pkg.sv \
 # free (rxa_partition_flow.sdc); sign-off reads the mode files.
 export PARTITION_FUNC_SDC = $(PROJECT_DIR)/flow/sdc/rxa_partition_func.sdc
 export SDC_FILE      = $(PROJECT_DIR)/flow/sdc/rxa_partition_flow.sdc
+# ORFS reads the synthesis period from SDC_FILE's text, and the flow file
+# only sources the functional one, so run C10 was mapped without it.
+export ABC_CLOCK_PERIOD_IN_PS = 937
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib

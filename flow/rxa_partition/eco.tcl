@@ -82,6 +82,18 @@ if {$setup_slack < 0} {
     incr restored
   }
   utl::info FLW 972 "$restored resized cells kept their old size."
+
+  # A database written from this session has lost the wires of every net
+  # on a swapped cell (3,183 open nets in C10), so the swaps are written
+  # out and made on the routed database by apply_swaps.py, outside any tool.
+  set swaps [open $results/6_0_eco_swaps.txt w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [$inst getMaster]} {
+      puts $swaps "$name [[$inst getMaster] getName]"
+    }
+  }
+  close $swaps
 }
 
 puts "ECO end"
@@ -93,5 +105,4 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
-write_db $results/6_1_fill.odb
 write_sdc $results/6_1_fill.sdc
