@@ -264,11 +264,14 @@ proc pins_arrival {pins} {
 }
 
 # Each delay buffer goes right in front of the pins that it delays and
-# drives them all.
-proc add_delay {inst_pins name count} {
+# drives them all, or at the given location.
+proc add_delay {inst_pins name count {location ""}} {
   set first [lindex $inst_pins 0]
   set net   [$first getNet]
   lassign [[$first getInst] getLocation] x y
+  if {$location ne ""} {
+    lassign $location x y
+  }
   set loads [lmap iterm $inst_pins {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   for {set index 0} {$index < $count} {incr index} {
     set options {}
@@ -294,6 +297,11 @@ set ::east_tap   $east_tap
 set ::west_pins  $west_pins
 set ::east_pins  $east_pins
 set ::trunk_root $root
+# The register tree's root can stand far from the port (110 um in T23), and
+# the port then drove that wire and the trunk with a slew of 107 ps, which
+# made the partition pins 50 ps later than in T14. Its delay buffers stand
+# beside the port instead.
+set ::port_side  [list $root_x $root_y]
 set ::allowance  $allowance
 set ::tree_loads {}
 foreach iterm [$port_net getITerms] {
@@ -315,7 +323,7 @@ proc side_delay {side count} {
   switch $side {
     west       { add_delay [list [$::west_tap findITerm A]] tap_west $count }
     east       { add_delay [list [$::east_tap findITerm A]] tap_east $count }
-    registers  { add_delay $::tree_loads register_root $count }
+    registers  { add_delay $::tree_loads register_root $count $::port_side }
     partitions { add_delay [list [$::trunk_root findITerm A]] trunk_root $count }
   }
   estimate_parasitics -placement
@@ -472,8 +480,16 @@ foreach term [$block getBTerms] {
     $si connect $previous
     set previous [[$flop findITerm QN] getNet]
   }
+  # A port that leaves a net with other loads would leave the port's name
+  # on that net, and the written netlist then drives the port twice (chain
+  # 32 of T27, where repair had put the port inside a functional net's
+  # repeater chain). That net is renamed.
+  set end_net [$out_pin getNet]
   $out_pin disconnect
   $out_pin connect $previous
+  if {[string match *dbBTerm* $out_pin] && $end_net ne $previous && [$end_net getName] eq [$out_pin getName]} {
+    $end_net rename "scan_end_${chain}_loads"
+  }
   incr reordered
   incr boundaries [expr {[dict size $leaves] - 1}]
 }
@@ -515,6 +531,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing_helper
+source $::env(BLOCK_DIR)/band_repeaters.tcl
 detailed_placement
 check_placement -verbose
 

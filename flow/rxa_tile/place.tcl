@@ -178,12 +178,18 @@ foreach region [$block getRegions] {
 estimate_parasitics -placement
 repair_design
 
+# Repeaters out of the bank band
+source $::env(BLOCK_DIR)/band_repeaters.tcl
+
 # Repeaters on the nets between the west column and the store are put on
-# the straight line of their nets, over the partitions. Each is moved
-# north or south at the same x into the middle channel or an edge band,
-# whichever lies nearer the mean height of the other pins on its nets.
-# Moved only to the nearer rows, a repeater of a channel net could land in
-# an edge band, and its net then climbed over the partition on M3.
+# the straight line of their nets, over the partitions. Each is moved north
+# or south at the same x into the middle channel or an edge band, whichever
+# lies nearer the mean height of the ends of its repeater tree, so that all
+# repeaters of one net go the same way. Moved by the pins of their own nets
+# alone, or to the nearer side of the partition under them, the repeaters
+# of one readout net went partly into the channel and partly into the south
+# edge band (T23, T24), and the net between them crossed partition 2 on M3
+# and M5.
 proc pin_center_y {inst} {
   set total 0.0
   set count 0
@@ -227,15 +233,28 @@ foreach inst [$block getInsts] {
     if {$x < [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
       continue
     }
-    set below [expr {[$core yMin] + int(floor(double([$box yMin] - $height - [$core yMin]) / $row_height)) * $row_height}]
-    set above [expr {[$core yMin] + int(ceil(double([$box yMax] - [$core yMin]) / $row_height)) * $row_height}]
-    set center [pin_center_y $inst]
+    set targets {}
+    foreach other $partition_boxes {
+      if {$x >= [$other xMin] && $x < [$other xMax]} {
+        lappend targets [expr {[$core yMin] + int(floor(double([$other yMin] - $height - [$core yMin]) / $row_height)) * $row_height}]
+        lappend targets [expr {[$core yMin] + int(ceil(double([$other yMax] - [$core yMin]) / $row_height)) * $row_height}]
+      }
+    }
+    if {[is_repeater $inst] && [$inst findITerm A] ne "NULL"} {
+      set ends [tree_ends $inst]
+      set center [expr {[llength $ends] ? [tcl::mathop::+ {*}$ends] / double([llength $ends]) : ""}]
+    } else {
+      set center [pin_center_y $inst]
+    }
     if {$center eq ""} {
       set center $y
     }
-    set target [expr {abs($center - $below) < abs($center - $above) ? $below : $above}]
-    if {$target < [$core yMin] || $target + $height > [$core yMax]} {
-      set target [expr {$target == $below ? $above : $below}]
+    set target ""
+    foreach candidate $targets {
+      if {$candidate >= [$core yMin] && $candidate + $height <= [$core yMax]
+          && ($target eq "" || abs($center - $candidate) < abs($center - $target))} {
+        set target $candidate
+      }
     }
     $inst setLocation $x $target
     incr moved
@@ -248,5 +267,6 @@ utl::info FLW 985 "Moved $moved repair cells off the partitions."
 # flow's own repair after the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+source $::env(BLOCK_DIR)/band_repeaters.tcl
 
 global_connect

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# region_cut.py : minimum net cut between west column and store
+# region_cut.py : minimum net cut between two seeded regions
 # ============================================================================
 import argparse
 import collections
@@ -99,7 +99,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("graph")
     parser.add_argument("labels")
+    parser.add_argument("--sides", nargs=2, default=["west", "store"], metavar=("FIRST", "SECOND"))
     arguments = parser.parse_args()
+    first_side, second_side = arguments.sides
 
     cells = []
     seeds = []
@@ -109,24 +111,24 @@ def main():
             fields = line.split()
             if not fields:
                 continue
-            if fields[0] == "cell" and len(fields) == 3 and fields[2] in ("west", "store", "free"):
+            if fields[0] == "cell" and len(fields) == 3 and fields[2] in (first_side, second_side, "free"):
                 cells.append(fields[1])
                 seeds.append(fields[2])
             elif fields[0] == "net" and len(fields) >= 3:
                 nets.append([int(index) for index in fields[1:]])
             else:
                 sys.exit(f"region_cut: unreadable line: {line.strip()}")
-    if "west" not in seeds or "store" not in seeds:
+    if first_side not in seeds or second_side not in seeds:
         sys.exit("region_cut: the graph needs seeds in both regions")
 
     # A net is an arc of capacity one between its two nodes, and its pins
     # join it without limit, so the cut counts nets, not pins.
     graph = FlowGraph()
-    west = graph.add_node()
-    store = graph.add_node()
+    first = graph.add_node()
+    second = graph.add_node()
     node_of = []
     for seed in seeds:
-        node_of.append({"west": west, "store": store}.get(seed, None))
+        node_of.append({first_side: first, second_side: second}.get(seed, None))
         if node_of[-1] is None:
             node_of[-1] = graph.add_node()
     for pins in nets:
@@ -139,16 +141,15 @@ def main():
             graph.add_arc(node, entry, INFINITE)
             graph.add_arc(exit_node, node, INFINITE)
 
-    cut = graph.max_flow(west, store)
-    west_side = graph.reachable(west)
+    cut = graph.max_flow(first, second)
+    first_reached = graph.reachable(first)
     with open(arguments.labels, "w") as sink:
         for name, seed, node in zip(cells, seeds, node_of):
             if seed == "free":
-                sink.write(f"{name} {'west' if west_side[node] else 'store'}\n")
-    free_west = sum(1 for seed, node in zip(seeds, node_of) if seed == "free" and west_side[node])
+                sink.write(f"{name} {first_side if first_reached[node] else second_side}\n")
+    free_first = sum(1 for seed, node in zip(seeds, node_of) if seed == "free" and first_reached[node])
     print(f"region_cut: {len(cells)} cells, {len(nets)} nets, cut {cut} nets, "
-          f"{free_west} free cells west")
-
+          f"{free_first} free cells {first_side}")
 
 if __name__ == "__main__":
     main()

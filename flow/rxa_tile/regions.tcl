@@ -17,31 +17,38 @@ set core   [$block getCoreArea]
 # ----------------------------------------------------------------------------
 # Global placement bounds a region's cells by the region's box and sees only
 # the fixed instances that belong to its group. Each region is therefore one
-# box, and the banks join the store's group, or cells are spread over them.
+# box, and no box reaches over a bank, or cells are spread over it.
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# The store's edge strips, between the partitions and the outer banks, are
-# regions of their own for the slice registers and the readout return.
-set bank_west [[[lindex $banks 0 1] getBBox] xMin]
-set bank_east [[[lindex $banks end 1] getBBox] xMax]
+# Over the banks only M6 runs east-west, so the store is split by what must
+# cross them. Each pair channel holds its own pair stage, the rows north of
+# the banks hold most of the exchange unit, and the rows south of them hold
+# the store's other logic. The edge strips hold the slice registers.
+set bank_west  [[[lindex $banks 0 1] getBBox] xMin]
+set bank_east  [[[lindex $banks end 1] getBBox] xMax]
+set bank_south [[[lindex $banks 0 1] getBBox] yMin]
+set bank_north [[[lindex $banks 0 1] getBBox] yMax]
 
-#                  name        x from          x to
+#                  name         x from          x to            y from        y to
 set region_boxes [list \
-  west       [$core xMin]    [dbu $west_x] \
-  west_edge  [dbu $store_x]  $bank_west \
-  store      $bank_west      $bank_east \
-  east_edge  $bank_east      [dbu $east_x]]
+  west         [$core xMin]    [dbu $west_x]   [$core yMin]  [$core yMax] \
+  west_edge    [dbu $store_x]  $bank_west      [$core yMin]  [$core yMax] \
+  north        $bank_west      $bank_east      $bank_north   [$core yMax] \
+  south        $bank_west      $bank_east      [$core yMin]  $bank_south \
+  east_edge    $bank_east      [dbu $east_x]   [$core yMin]  [$core yMax]]
+foreach pair {0 1 2 3} {
+  set low  [[[lindex $banks [expr {2 * $pair}] 1] getBBox] xMax]
+  set high [[[lindex $banks [expr {2 * $pair + 1}] 1] getBBox] xMin]
+  lappend region_boxes pair$pair $low $high $bank_south $bank_north
+}
 
 set groups [dict create]
-foreach {name x_from x_to} $region_boxes {
+foreach {name x_from x_to y_from y_to} $region_boxes {
   set region [odb::dbRegion_create $block tile_$name]
-  odb::dbBox_create $region $x_from [$core yMin] $x_to [$core yMax]
+  odb::dbBox_create $region $x_from $y_from $x_to $y_to
   dict set groups $name [odb::dbGroup_create $region tile_$name]
-}
-foreach entry $banks {
-  [dict get $groups store] addInst [lindex $entry 1]
 }
 
 # ----------------------------------------------------------------------------
@@ -279,42 +286,246 @@ foreach line [split [string trim [read $source]] "\n"] {
 close $source
 
 # ----------------------------------------------------------------------------
-# Store edge members
+# Store members by name
 # ----------------------------------------------------------------------------
 # Each slice register stands in the strip that faces its partition. The
-# readout return register, its select and its multiplexer join the west
-# strip, beside partition 0's slice register (the bank readout) and the
-# west partitions' field read pins. Placed by timing alone, that return
-# path crossed bank 0 three times, and the strip then overflowed M4 and M6.
-set edge_registers {
-  west_edge {u_store.readout_data* {u_store.g_slice\[0\].*} {u_store.g_slice\[2\].*}
-             u_stream_out.return_data* u_stream_out.returning* u_stream_out.source_part* u_stream_out.source_row*}
-  east_edge {{u_store.g_slice\[1\].*} {u_store.g_slice\[3\].*}}
+# readout return register, its select and the gates of its multiplexer (the
+# fan-in cone up to the first register) stand in the south rows, which
+# partition 2's field data reaches directly. Placed by timing alone, that
+# return path crossed bank 0 three times (T6). Held in the west strip
+# (T25), it was most of the strip's vertical overflow beside partition 2's
+# field pins. The energy snapshots of partitions 2 and 3, whose exchange
+# pins face the south rows, stand there too, and the rest of the exchange
+# unit stands north.
+set member_patterns {
+  west_edge   {u_store.readout_data* {u_store.g_slice\[0\].*} {u_store.g_slice\[2\].*}}
+  east_edge   {{u_store.g_slice\[1\].*} {u_store.g_slice\[3\].*}}
+  pair0       {u_store.u_pair0.*}
+  pair1       {u_store.u_pair1.*}
+  pair2       {u_store.u_pair2.*}
+  pair3       {u_store.u_pair3.*}
+  south       {u_stream_out.return_data* u_stream_out.returning* u_stream_out.source_part* u_stream_out.source_row*
+               {u_exchange.g_snapshot_part\[2\].*} {u_exchange.g_snapshot_part\[3\].*}}
+  north       {u_exchange.*}
 }
 set cone_roots {u_stream_out.return_data* u_stream_out.returning*}
 
+set fixed [dict create]
 foreach inst $cells {
   set name [plain_name $inst]
-  dict for {region patterns} $edge_registers {
-    if {[matches_any $name $patterns]} {
-      dict set label [$inst getName] $region
-      if {[matches_any $name $cone_roots]} {
-        foreach member [fan_in_cone $inst] {
-          dict set label [$member getName] $region
-        }
+  dict for {region patterns} $member_patterns {
+    if {![matches_any $name $patterns]} {
+      continue
+    }
+    dict set fixed [$inst getName] $region
+    if {[matches_any $name $cone_roots]} {
+      foreach member [fan_in_cone $inst] {
+        dict set fixed [$member getName] $region
       }
+    }
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Pair stages
+# ----------------------------------------------------------------------------
+# A stage's chain gates take its banks' read data or its own select
+# registers, directly or through inverters, and they join its pair channel.
+# The chain input from the stage before does not count. Without this rule a
+# chain gate follows its slice register: timing-driven placement put pair
+# 0's stage in pair channels 1 and 2 (178 read data nets across banks 1 and
+# 2), and the last stage of each chain went into the edge strips.
+set pair_of_bank [dict create]
+foreach entry $banks {
+  lassign $entry index inst
+  dict set pair_of_bank [$inst getName] pair[expr {$index / 2}]
+}
+
+proc signal_source {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![is_gate $driver] || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+foreach inst $cells {
+  if {![is_gate $inst] || [dict exists $fixed [$inst getName]] || [dict get $label [$inst getName]] ne "store"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set source [signal_source [$iterm getNet]]
+    if {$source eq ""} {
+      continue
+    }
+    set name [$source getName]
+    if {[dict exists $pair_of_bank $name]} {
+      dict set fixed [$inst getName] [dict get $pair_of_bank $name]
+    } elseif {[dict exists $fixed $name] && [string match pair* [dict get $fixed $name]] && ![is_gate $source]} {
+      dict set fixed [$inst getName] [dict get $fixed $name]
     }
   }
 }
 
 # ----------------------------------------------------------------------------
-# Region members
+# Gates by fan-out
 # ----------------------------------------------------------------------------
-set counts [dict create west 0 west_edge 0 store 0 east_edge 0]
-set areas  [dict create west 0.0 west_edge 0.0 store 0.0 east_edge 0.0]
+# The loads of every other gate of the store side are collected: a bank's
+# input pins count for the bank's pair, a placed cell for its region, a
+# cell of the west column for the south rows, and a partition pin for none.
+# The store's remaining registers go to the south rows.
+proc load_regions {inst} {
+  upvar 1 pair_of_bank pair_of_bank fixed fixed owners owners label label
+  set regions {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set name [[$load getInst] getName]
+      if {[dict exists $pair_of_bank $name]} {
+        lappend regions [dict get $pair_of_bank $name]
+      } elseif {[dict exists $fixed $name]} {
+        lappend regions [dict get $fixed $name]
+      } elseif {[dict exists $owners $name]} {
+        lappend regions {*}[dict get $owners $name]
+      } elseif {[dict exists $label $name] && [dict get $label $name] eq "west"} {
+        lappend regions south
+      }
+    }
+  }
+  return [lsort -unique $regions]
+}
+
+set open_gates {}
 foreach inst $cells {
   set name [$inst getName]
-  if {![dict exists $label $name]} {
+  if {[dict get $label $name] eq "store" && ![dict exists $fixed $name]} {
+    if {[is_gate $inst]} {
+      lappend open_gates $inst
+    } else {
+      dict set fixed $name south
+    }
+  }
+}
+
+# Sets only grow, so the sweeps end once none changes.
+set owners [dict create]
+for {set sweep 0} {$sweep < 200} {incr sweep} {
+  set changed 0
+  foreach inst $open_gates {
+    set regions [load_regions $inst]
+    set name [$inst getName]
+    if {![dict exists $owners $name] || [dict get $owners $name] ne $regions} {
+      dict set owners $name $regions
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    break
+  }
+}
+if {$changed} {
+  utl::error FLW 978 "gate regions did not settle after $sweep sweeps"
+}
+
+# Gates whose loads all lie in one pair channel or one edge strip join it.
+set split_gates {}
+foreach inst $open_gates {
+  set regions [dict get $owners [$inst getName]]
+  if {[llength $regions] == 1 && [lindex $regions 0] ni {north south}} {
+    dict set fixed [$inst getName] [lindex $regions 0]
+  } else {
+    lappend split_gates $inst
+  }
+}
+
+# ----------------------------------------------------------------------------
+# North and south rows
+# ----------------------------------------------------------------------------
+# Every net between the rows north and south of the banks crosses the band
+# on M3, M5 and M7. Placed by their loads alone, the exchange unit's wide
+# read multiplexers (position map, energies) went south beside their narrow
+# outputs, and about 320 nets then crossed the band in the west strip (T24).
+# The remaining gates are therefore split between the rows by a minimum net
+# cut, with the registers seeded where they were placed above.
+set row_cells {}
+set row_index [dict create]
+foreach inst $cells {
+  set name [$inst getName]
+  if {[dict exists $fixed $name] && [dict get $fixed $name] in {north south}} {
+    dict set row_index $name [llength $row_cells]
+    lappend row_cells "cell $name [dict get $fixed $name]"
+  }
+}
+foreach inst $split_gates {
+  dict set row_index [$inst getName] [llength $row_cells]
+  lappend row_cells "cell [$inst getName] free"
+}
+
+set row_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || $net in $skipped} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    if {[dict exists $row_index $name]} {
+      lappend pins [dict get $row_index $name]
+    }
+  }
+  set pins [lsort -integer -unique $pins]
+  if {[llength $pins] > 1} {
+    lappend row_nets "net $pins"
+  }
+}
+
+set rows_graph  [file join $::env(RESULTS_DIR) tile_rows.graph]
+set rows_labels [file join $::env(RESULTS_DIR) tile_rows.labels]
+set sink [open $rows_graph w]
+puts $sink [join [concat $row_cells $row_nets] "\n"]
+close $sink
+file delete $rows_labels
+utl::info FLW 979 [exec $::env(TILE_PYTHON) $::env(BLOCK_DIR)/region_cut.py $rows_graph $rows_labels --sides north south]
+set source [open $rows_labels]
+foreach line [split [string trim [read $source]] "\n"] {
+  lassign [split $line " "] name region
+  dict set fixed $name $region
+}
+close $source
+
+dict for {name region} $fixed {
+  dict set label $name $region
+}
+
+# ----------------------------------------------------------------------------
+# Region members
+# ----------------------------------------------------------------------------
+set counts [dict create]
+set areas  [dict create]
+foreach name [dict keys $groups] {
+  dict set counts $name 0
+  dict set areas $name 0.0
+}
+foreach inst $cells {
+  set name [$inst getName]
+  if {![dict exists $label $name] || ![dict exists $groups [dict get $label $name]]} {
     utl::error FLW 976 "$name has no region"
   }
   set region [dict get $label $name]
@@ -324,5 +535,5 @@ foreach inst $cells {
   [dict get $groups $region] addInst $inst
 }
 dict for {region count} $counts {
-  utl::info FLW 974 [format "Region %-9s %6d cells, %6.0f um2" $region $count [dict get $areas $region]]
+  utl::info FLW 974 [format "Region %-11s %6d cells, %6.0f um2" $region $count [dict get $areas $region]]
 }
