@@ -192,15 +192,15 @@ partition-scan: partition-eco
 # Sign-off of every level
 # ----------------------------------------------------------------------------
 # Each level is rebuilt to GDS and every check runs, even after an earlier
-# one failed, so that one run lists every miss. The target fails when any
-# step failed.
+# one failed, so that one run lists every miss. The tile is built on the
+# routed partition's views. The target fails when any step failed.
 SIGNOFF_STEPS = partition-signoff partition-rules partition-scan \
                 tile-signoff tile-scan flat-timing clock-hierarchy ir-sum rules-m7
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  $(MAKE) --no-print-directory $$step PARTITION_ROUTED_VIEWS=$(PART_VIEWS) || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
 	echo "every sign-off step passed"

@@ -570,8 +570,16 @@ the north and south edges. Over the partitions it carries east-west top nets
 and repeaters beside the 11.88 um middle channel, and in the store it widens
 the rows above and below the banks. Between each outer bank and its
 partitions lies an edge strip of 14.04 um, which holds the slice registers
-facing those partitions, and the west strip also holds the readout return
-register. The pair channels between the banks of a pair are 13.5 um wide.
+facing those partitions. The pair channels between the banks of a pair are
+13.5 um wide.
+
+Over the banks only M6 runs east-west, so the store's logic is placed by
+region (run T27). Each pair channel holds only the gates fed by its banks'
+read data or its pair's select registers. The exchange unit stands in the
+rows north of the banks, and the rest of the store's logic, including the
+readout return register, in the rows south of them. Repeaters in the bank
+band are moved to its nearer edge unless every end of their net lies in the
+band.
 
 M7 runs north-south, so no top-level wire can cross a partition east-west.
 Every east-west route of the top uses the middle channel or the store's

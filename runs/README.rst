@@ -40,6 +40,10 @@ C7  d62b585   partition  global route   n/r       n/r        n/r  10       n/a  
 C8  e662ddd   partition  global route   -89       -0.17      +6.9 398      n/a   n/r
 C9  051dc4c   partition  global route   +1.2      0.0        +7.7 97       n/a   n/r
 C9  051dc4c   partition  detail route   n/r       n/r        n/r  n/a      3,224 n/r
+C10 abc78ed   partition  clock tree     -43.6     -2.16      -30  n/a      n/a   n/r
+C10 abc78ed   partition  global route   n/r       n/r        n/r  0        n/a   n/r
+C10 abc78ed   partition  detail route   -167      -20.3      -17  n/a      0     n/r
+C10 6209acf   partition  ECO            -72       -2.12      -17  n/a      0     n/r
 T11 n/r       tile       global place   -1.6      -0.002     n/a  n/a      n/a   6,419
 T13 n/r       tile       global place   +0.2      0.0        n/a  n/a      n/a   6,441
 T13 n/r       tile       clock tree     -253      -2.28      +6.6 n/a      n/a   n/r
@@ -57,8 +61,30 @@ T20 n/r       tile       clock tree     -114      -8.43      +6.3 n/a      n/a  
 T20 n/r       tile       route, tree    -291      -45.4      -41  2,669    n/a   n/r
 T21 n/r       tile       clock tree     -41       -0.58      +7.7 n/a      n/a   n/r
 T21 n/r       tile       route, tree    -198      -45.2      -56  2,456    n/a   n/r
+T22 n/r       tile       global place   -58       -0.30      n/a  n/a      n/a   n/r
+T23 n/r       tile       global place   -5.6      -0.01      n/a  n/a      n/a   n/r
+T23 n/r       tile       clock tree     -77       -0.65      -77  n/a      n/a   n/r
+T23 n/r       tile       route, tree    -214      -42.9      -86  6,879    n/a   n/r
+T24 n/r       tile       global place   -93       -0.48      n/a  n/a      n/a   n/r
+T24 n/r       tile       clock tree     -34       -0.24      -104 n/a      n/a   n/r
+T24 n/r       tile       route, tree    -196      -51.1      -128 5,054    n/a   n/r
+T25 n/r       tile       global place   -9.7      -0.02      n/a  n/a      n/a   n/r
+T25 n/r       tile       clock tree     -173      -2.15      -125 n/a      n/a   n/r
+T25 n/r       tile       route, tree    -168      -47.8      -187 1,801    n/a   n/r
+T26 n/r       tile       global place   -98       -0.23      n/a  n/a      n/a   n/r
+T27 n/r       tile       global place   -34       -0.12      n/a  n/a      n/a   n/r
+T27 n/r       tile       clock tree     -24       -0.05      +7.7 n/a      n/a   n/r
+T27 n/r       tile       route, tree    -209      -52.0      -12  1,611    n/a   n/r
+T28 n/r       tile       clock tree     -24       -0.05      +7.7 n/a      n/a   n/r
+T29 n/r       tile       global place   -8.4      -0.02      n/a  n/a      n/a   n/r
+T29 n/r       tile       clock tree     -150      -1.98      -111 n/a      n/a   n/r
+T29 n/r       tile       route, tree    -213      -68.4      -129 8,875    n/a   n/r
 I1  n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
 I1  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
+I2  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
+I3  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
+I4  n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
+I4  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a   n/a
 === ========= ========== ============== ========= ========== ==== ======== ===== ========
 
 Runs P1 to P5 were taken while the partition's RTL was still changing
@@ -93,11 +119,33 @@ hook and has no row. T15 to T17 reused T14's placement, and T17 ran the
 final hooks. T18 and T19 routed T14's tree database again, T18 with the
 committed scripts and T19 with no M6 reserve in the global route.
 
+T22 to T26 ran from the working tree on commit 8bab136 and T27 to T29
+from that on commit 98700bc, with the store split into rows north and south
+of the banks and a region for each pair channel, against the same frozen
+views (``runs/tile_route_trial.rst``). Their placed rows are the last line
+of the placement hook's repair, with ideal clocks. T22 and T26 were not
+taken past placement. T28 is T27's placement with the tree built again
+after a fix to the scan reorder.
+
+C10 placed the field macros in one row (``runs/partition_route.rst``,
+section 6). Its clock tree row was read again with the committed flow
+constraints on placement estimates, its detail route row is extracted
+from the routed database, and its ECO row is the ECO stage's own figure
+after threshold swaps. The sign-off run on the ECO database has its own
+row in ``runs/signoff.csv``.
+
 Run I1 estimated the static IR drop of both levels before routing, on the
 clock tree databases of C9 and T14 (``runs/ir_estimate.rst``). The table
 has no column for it, so its figures stand in that record: a worst drop of
 0.51% (VDD) and 0.45% (VSS) in the partition and 3.11% and 2.22% in the
 tile, against 0.6% and 1.4%.
+
+Runs I2 to I4 rebuilt the tile's grid on a copy of T14's clock tree
+database and estimated it again (Runs I1 to I4: Static IR Drop Before
+Routing, sections 5 to 7). I2 fed the rails beside the banks, I3 doubled
+the M8 and M9 straps, and I4 doubled the M7 lines. I4 is the grid now in
+the tile's grid script, with a worst drop of 0.85% (VDD) and 0.80% (VSS)
+in the tile and a sum of 1.36% and 1.25% with the partition.
 
 2. Records
 ==========
@@ -112,7 +160,10 @@ partition_trial_placement.rst    RTL restructured for the update and selection
                                  evenly spaced
 partition_route.rst              field macros staggered at an 11% pitch; clock
                                  leaves balanced; no gate enabled from a port;
-                                 the flow's empty incremental routes skipped
+                                 the flow's empty incremental routes skipped;
+                                 field macros in one row (C10); test pins free
+                                 in the flow constraints; ECO by threshold
+                                 swaps
 partition_clock_route.rst        scan chains regrouped by leaf clock net after
                                  the tree; reset budget of 600 ps in the
                                  partition; gate clock delay withdrawn; global
@@ -124,7 +175,9 @@ tile_route_trial.rst             regions by minimum cut; narrower west column
                                  and edge bands; store placed at density 0.70;
                                  port cone seeded west; snapshot select copies;
                                  partition clock trunk and latency balance;
-                                 scan chains by clock leaf
+                                 scan chains by clock leaf; store split into
+                                 rows and pair channels, repeaters out of the
+                                 bank band
 ir_estimate.rst                  bump sites over the tile; static drop estimated
                                  before routing, top grid over its share
 ================================ ===============================================

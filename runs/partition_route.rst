@@ -1,6 +1,6 @@
-========================================
-Partition Floorplan and Route (C6 to C9)
-========================================
+=========================================
+Partition Floorplan and Route (C6 to C10)
+=========================================
 
 1. Runs
 =======
@@ -172,3 +172,202 @@ before detailed routing (macro arrangement, the lanes' buses through the
 gaps between the macro rows, or a realistic reserve on M3 to M5 there) and
 be judged at global route by the band's own usage, not by the total
 overflow alone.
+
+6. Run C10
+==========
+
+C10 was built from synthesis in its own work area on 8 threads with the
+floorplan, constraints and clock buffers of commit abc78ed:
+
+.. code-block:: text
+
+   make partition-grt PART_HOME=build/flow_part3 NUM_CORES=8
+   make partition-final PART_HOME=build/flow_part3 NUM_CORES=8 \
+        PART_FLAGS="-o build/flow_part3/results/asap7/rxa_partition/base/clock_period.txt"
+
+The second command kept the stages up to global routing, whose only
+changed input was the input delay of ``scan_en`` and ``test_mode`` in the
+flow constraints (see below).
+
+Changes
+-------
+
+The field macros stand in one row on the south edge at the same pitch of
+11%, so the 30 um above them are free on every layer at any x. In C9 the
+only band free at every x was the 3.3 um between the staggered rows, and
+every violation of its detailed route lay there.
+
+The flow repairs to ``flow/sdc/rxa_partition_flow.sdc``, the functional
+constraints with ``scan_en`` and ``test_mode`` free and the scan ports timed
+within the functional budgets. Under the functional mode's case analysis the
+flow had left ``scan_en`` as one net of 3,974 pins (4.86 pF at the pin in the
+placed view) and had given the chain links no hold repair. Sign-off still
+reads the functional and shift constraints.
+
+The clock tree uses SLVT buffers (BUFx4, BUFx8 and BUFx12f) in place of
+LVT ones, since the partition's leaves at 404 to 447 ps (C9) and the top's
+trunk of about 230 ps exceed the insertion limit of 600 ps together.
+
+Clock tree
+----------
+
+C10's clock tree stage ran with an input delay of 637 ps on ``scan_en`` and
+``test_mode``, the budget of a registered input. After the tree the
+``test_mode`` path to the clock gates, whose clock comes about 170 ps before
+the registers', and the ``scan_en`` tree missed setup by up to 95 ps on 4,258
+endpoints, and repair spent 11 minutes on them without gain. Both pins are
+held for a whole mode, so the flow constraints now give them an input delay
+of 0, and the later stages read that file. Read again with it on the tree's
+database (placement estimates), the figures are:
+
+================================= ================= =================
+Figure                            C9                C10
+================================= ================= =================
+balanced clock leaves, SS         404 to 447 ps     360 to 406 ps
+setup after the tree, SS          +1.2 ps           -43.6 ps
+setup TNS after the tree          0.0 ns            -2.16 ns
+hold after the tree, FF           +7.7 ps           -30.4 ps
+================================= ================= =================
+
+The setup misses are the longest wires of the row arrangement, from the
+shared logic beside the pins to the westernmost macro (``wdata_in`` of
+field macro 0) and to the selection registers. The hold misses are chain
+links (``SI`` pins in the slice buffer and update stage), which C9's flow
+did not time. Both are left to the ECO stage on extracted parasitics.
+
+Global route
+------------
+
+The global route of C10 ended without overflow in 2 minutes (C9: 97 after
+21 minutes). Usage was 46% on M2, 43% on M3, 33% on M4, 12% on M5 and 32%
+on M6.
+
+Detailed route
+--------------
+
+The detailed route ended with no violation after seven passes and 2 hours
+and 7 minutes on 8 threads (C9: 3,224 after six passes, stopped). The
+violations after each pass are listed below.
+
+====== =========== ==========
+Pass   Violations  Time (min)
+====== =========== ==========
+0      14,331      28
+1      3,417       39
+2      2,764       31
+3      185         20
+4      2           6
+5      2           1
+6      0           13
+====== =========== ==========
+
+Timing on the routed database
+-----------------------------
+
+Extracted from the routed database (``6_0_eco_start.spef``) and read with
+the flow constraints, C10 misses setup by 167 ps at SS (TNS -20.3 ns on 656
+endpoints) and hold by 16.8 ps at FF (126 endpoints, chain links in the
+slice buffer). Placement estimates after the tree had read -43.6 ps. The
+worst paths are listed below with the delay that their wires add.
+
+============================================== ======== ====================
+Path                                           Slack    Cause
+============================================== ======== ====================
+``u_sequencer.update_slot[1]`` to              -167.0   repair buffers on
+``u_update.g_macro[3].valid_q[3]``                      long wires (106 and
+                                                        146 ps)
+``u_sequencer.update_spin`` to ``wdata_in``    -132.1   two repair buffers
+of field macro 0                                        (46 and 131 ps), macro
+                                                        clocked 64 ps before
+                                                        the launch
+============================================== ======== ====================
+
+Both start at one register of the sequencer whose output reaches every
+macro column over the 160 um of the row. The tree builder balanced the
+register tree against the gated branches with seven delay buffers at its
+root (175 ps) and the macros' tree with five, so the macros are clocked at
+about 316 ps and the registers at 354 to 404 ps, which costs the write
+paths into the macros about 60 ps. Copies of the sequencer's update
+registers, one for each pair of macros, would cut the wire on these paths
+from the RTL. That change was not made, since it would leave C10's netlist
+apart from the RTL that sign-off compares it with.
+
+ECO stage
+---------
+
+The ECO stage (``flow/rxa_partition/eco.tcl``) runs on the routed
+database with extracted parasitics. Its first attempts resized, buffered
+and inserted hold buffers, and each stopped:
+
+- rebuffering and unbuffering read the incremental global route, which had
+  no tree for a repair buffer's net (RSZ-0074),
+- resizing a cell that the script had locked stopped repair (ODB-0359),
+- with both mended, repair inserted 156 hold buffers, resized 1,656 cells
+  and reached -30.6 ps on its own estimate, but the route of the 3,335
+  touched nets took the guides of every net and began the whole block
+  again (412,287 violations at 30% of its first pass). It was stopped.
+
+The stage now swaps threshold flavours only, whose layouts are the same, so
+no wire changes and no route runs. The swap also picked 75 stronger cells
+of another width, which keep their old size in the new flavour. A master
+swap with no global route started crashed the tool (signal 11), so an
+incremental route is opened and left unused. A database written from that
+session had lost the wires of every net on a swapped cell (3,183 open nets
+in the first sign-off run, which was stopped), so the stage now writes its
+swaps to a list and ``flow/lib/apply_swaps.py`` makes them on the routed
+database outside any tool, refusing any swap that changes a cell's width. The stage swapped 1,397 cells
+to a faster flavour and took setup from -167 ps to -72 ps (TNS -20.3 to
+-2.1 ns) on its own parasitics. Hold (-16.8 ps at FF, 126 chain links) is
+not repaired, because hold buffers need a route that keeps the other nets'
+wires. The sign-off run on this database gives the figures that count
+(section 7).
+
+The routed layout after the ECO stage is ``runs/partition_routed.png``,
+drawn by ``flow/lib/save_layout.py`` from the stage's DEF.
+
+7. Sign-off of C10
+==================
+
+``signoff run`` read the ECO stage's database, GDS and views (``make
+partition-timing-views`` with one corner for each session) and recorded
+its figures in ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL. Every
+check on the layout passed: routing, parasitics, DRC, LVS (traced to the
+cells' pins, since the kit has no LVS deck), the grid, power, the static
+drop, the corners and the gate-level simulations of the final netlist. The
+checks that stayed open are listed below and in ``signoff/pending``.
+
+============ ======================================================
+Check        Result
+============ ======================================================
+slack        setup -89 ps at SS from field macro 2 to
+             ``mem_rdata[18]`` (81 of 173 outputs, 2.26 ns in all),
+             -45 ps from ``core_rst_n`` to the update stage's clock
+             gate enables (51 endpoints), hold -16.8 ps at FF on 66
+             scan chain links in the slice buffer
+clocks       clock slew at TT up to 80.5 ps against 60 ps on 118 of
+             3,974 clock pins
+electrical   130 pins over the slew limit at SS (worst 765 ps, on
+             NOR2x1 gates driving long wires) and 2 over the
+             capacitance limit (49.6 fF against 46.08 fF)
+============ ======================================================
+
+The static drop read 0.54% on VDD and 0.51% on VSS against 0.6%, power
+78.9 mW, cell area 3,826 um2 and wire length 247 mm. Paths through the
+field macros rest on their typical-only view and are estimates.
+
+8. Unchecked and open
+=====================
+
+- The ECO stage repairs setup by threshold swaps only and adds no hold
+  buffer. An incremental route that keeps the other nets' wires (guides
+  only for the touched nets, or held nets as special wiring) was not
+  tried.
+- The slew misses were not mended, since repair_design was not run on the
+  routed database.
+- The copies of the sequencer's update registers for each pair of macro
+  columns, and a clock tree whose macro and register branches meet without
+  delay buffers at the root, were not tried.
+- The clock slew misses at TT were not traced to their leaves.
+- C10's synthesis was mapped without the clock period, which ORFS reads
+  from the flow constraints' text. ``config.mk`` now gives it, and no run
+  has been made with it.

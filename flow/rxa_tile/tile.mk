@@ -43,6 +43,12 @@ VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config
 # ----------------------------------------------------------------------------
 tile-views: $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib $(TILE_VIEWS)/rxa_partition_fast.lib
 
+# With PARTITION_ROUTED_VIEWS set to the routed partition's views, the tile
+# is built on those, which its sign-off configuration reads, and no view is
+# written from a placed partition.
+PARTITION_ROUTED_VIEWS ?=
+
+ifeq ($(PARTITION_ROUTED_VIEWS),)
 $(TILE_VIEWS)/rxa_partition_placed.odb: $(PARTITION_PLACED)
 	mkdir -p $(TILE_VIEWS)
 	cp $< $@
@@ -63,6 +69,12 @@ $(TILE_VIEWS)/rxa_partition_fast.lib: $(VIEW_INPUTS)
 	  RUN_LOG_NAME_STEM=views_fast VIEW_ODB=$< VIEW_DIR=$(TILE_VIEWS) VIEW_CORNER=fast \
 	  VIEW_SDC=$(TILE_PROJECT)/flow/sdc/rxa_partition_func.sdc VIEW_LEF=
 	test -s $@
+else
+$(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib $(TILE_VIEWS)/rxa_partition_fast.lib: \
+  $(TILE_VIEWS)/%: $(PARTITION_ROUTED_VIEWS)/%
+	mkdir -p $(TILE_VIEWS)
+	cp $< $@
+endif
 
 # ----------------------------------------------------------------------------
 # Synthesis, floorplan and placement

@@ -12,29 +12,31 @@ interface.
 
 ![placed tile](runs/tile_placed.png)
 
-The picture is the globally placed tile of run T14 (`make tile-image`): the
-four partitions west and east, the eight banks at the centre with the top's
-logic gathered around the two middle pair channels, the 10.8 um west column
-at the ports, and the edge bands along the north and south edges.
+The picture is the globally placed tile of run T27 (`make tile-image`): the
+four partitions west and east, the eight banks at the centre, the exchange
+unit in the rows north of the banks, the rest of the store's logic in the
+rows south of them, and each bank pair's own logic in its pair channel.
+The routed partition of run C10 is `runs/partition_routed.png`.
 
 ## Status
 
-First full pass under way, not signed off. Both levels meet the trial
-target for placed setup at SS: the partition at -33.8 ps (CI flow) and the
-tile at +2.1 ps (run T14), after the port-facing stream registers moved into
-the west column with their logic and the exchange unit's snapshot select was
-copied into kept registers. The partition (run C9) has been taken through
-the clock tree and a global route with an overflow of 97. Its detailed
-route fell from 21,685 to 3,224 violations in six passes of 32 to 55
-minutes each, all in the band between field macros 3 to 6, and was
-stopped (`runs/partition_route.rst`). The tile
-has its own partition clock trunk and a trial global route after the tree
-(runs T14 and T19), but neither level has a detailed route, GDS or full sign-off run
-yet. The static IR drop was estimated before routing (run I1). The top grid
-misses its share. The figures below come from the runs named in
-`runs/README.rst`. C9 ran from commits 7fa31ab to 051dc4c, T14 from the
-working tree of 3f3df9f that was committed as e14f432, and I1 from
-c7a1c59.
+First full pass under way, not signed off. The partition (run C10) is
+routed to GDS with hand-off views and has a full sign-off run. With its
+field macros in one row on the south edge, its global route has no
+overflow and its detailed route ended clean in seven passes. After an ECO
+stage of threshold swaps, sign-off passes every check except slack (setup
+-89 ps at a read data output, hold -16.8 ps on scan chain links), clock
+slew at TT and pin slew at SS, which are listed in `signoff/pending`. The
+tile is placed with its store split into rows north and south of the banks
+and a region for each pair channel (run T27), which took the nets crossing
+the banks from about 900 to 522, but its trial global route after the tree
+still overflows 1,611 and it has no detailed route. The top grid was
+strengthened (run I4) and its IR estimate now meets the top's share. The
+figures below come from the runs named in `runs/README.rst`. C10 ran from
+commits abc78ed (flow to routing) and f893c9c (ECO stage, views and
+sign-off), T27 from the working tree of 98700bc that was committed as
+d6de1ec, and I4 from the working tree of abc78ed that was committed as
+98700bc.
 
 | Target | Bound | Measured | Source |
 |---|---|---|---|
@@ -42,23 +44,26 @@ c7a1c59.
 | Stall rate, random stimulus | reported | 16.7% | bench `random`, CI at c92f412 |
 | Mutants caught, all and control | 85% and 70% | 100% and 85% | CI at c92f412 |
 | Coverage, lines and branches | 90% each | 99.2% and 97.8% | CI at c92f412 |
-| Partition cells | about 22,000 (plan) | 22,262 | C9 synthesis |
+| Partition cells | about 22,000 (plan) | 22,254 | C10 synthesis |
 | Top cells of the tile | about 14,000 (plan) | 38,847 | tile synthesis at 5020f31 |
-| Partition setup at SS, placed, ideal clock | trial target -47 ps | -33.8 ps (TNS -4.3 ns) | CI flow at c92f412 |
-| Tile setup at SS, placed | trial target -47 ps | +2.1 ps | run T14 |
-| Partition setup and hold after the clock tree | 0 | +1.2 ps at SS, +7.7 ps at FF (placement estimates) | run C9 |
-| Partition clock leaves after balancing | | 404 to 447 ps mean arrival at SS | run C9 |
-| Partition global route overflow | none | 97 (75 on M6), the same with an M6 reserve of 10% and 3% | run C9 |
-| Partition detailed route | no violation | 3,224 after six passes, stopped | run C9 |
-| Tile global route overflow after the tree | none | 2,240 (908 on M6) with no M6 reserve, trial of two iterations | run T19 |
-| Tile setup and hold after the clock tree | 0 | -57 ps at SS, +7.7 ps (placement estimates) | run T14 |
-| Clock skew and insertion across the hierarchy | 100 ps and 600 ps | about 160 ps and 632 ps at SS (tile tree on the placed partition view) | run T14 |
+| Partition setup at SS, routed | 0 | -89 ps (output), -45 ps (register) | sign-off of C10 |
+| Partition hold at FF, routed | 0 | -16.8 ps on 66 chain links | sign-off of C10 |
+| Partition global route overflow | none | 0 | run C10 |
+| Partition detailed route | no violation | 0 after seven passes | run C10 |
+| Partition DRC and LVS (sign-off) | pass | pass | sign-off of C10 |
+| Partition static IR drop | 0.6% of the supply | 0.54% (VDD), 0.51% (VSS) | sign-off of C10 |
+| Partition clock leaves after balancing | | 360 to 406 ps mean arrival at SS | run C10 |
+| Tile setup at SS, placed | trial target -47 ps | -34 ps | run T27 |
+| Tile global route overflow after the tree | none | 1,611, trial of two iterations | run T27 |
+| Tile setup and hold after the clock tree | 0 | -23.6 ps at SS, +7.7 ps (placement estimates) | run T27 |
+| Clock insertion across the hierarchy | 600 ps | about 640 ps at SS (partition pins 226 to 236 ps in T27, leaves 360 to 406 ps after the pin in C10) | runs T27 and C10, placement estimates |
 | SLVT share | at most 25% | 10.3% partition synthesis | run C9 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
-| Static IR drop, partition and top | 0.6% and 1.4% of the supply | estimate 0.51% and 3.11% (VDD) before routing | run I1 |
-| Scan shift through every chain | every chain | 6 of 6 partition, 33 of 33 tile (placed) | `make scan-partition`, `make scan-tile` |
-| Sign-off, partition and tile | SIGNOFF PASS | not run on a routed database | |
+| Static IR drop of the top | 1.4% of the supply | estimate 0.85% (VDD), 0.80% (VSS) before routing on T14's placement | run I4 |
+| Scan shift through every chain | every chain | 6 of 6 partition (placed), 33 of 33 tile (T28's tree) | `make scan-partition`, `make scan-tile` |
+| Sign-off, partition | SIGNOFF PASS | FAIL: slack, clocks, electrical open | sign-off of C10 |
+| Sign-off, tile | SIGNOFF PASS | not run on a routed database | |
 
 The top is 2.8 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
@@ -69,35 +74,34 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 
 ## Open
 
-- Detailed routing, GDS, hand-off views from a routed database and the full
-  sign-off of both levels. The partition's detailed route of run C9
-  converged slowly (21,685, 8,770, 8,524, 4,665, 3,817 and 3,224
-  violations after its first six passes) and was stopped. Every remaining
-  violation lies in the middle band between field macros 3 to 6, which the
-  next floorplan must relieve. The tile still overflows after its
-  clock tree, mostly on M6 over the banks.
-- `make signoff` builds the tile against views of the placed partition,
-  while the tile's sign-off configuration reads the routed partition's
-  views.
-- The clock tree across the hierarchy: 632 ps of insertion and 160 ps of
-  skew in run T14, against 600 ps and 100 ps. The tile's trunk takes about
-  230 ps to the partition pins, and the partition's own tree 404 to 447 ps
-  (`runs/tile_route_trial.rst`).
-- Tile setup on the trial global route after the tree is -159 ps (run T19):
-  one position-map inverter driving 22 pins, a wire-bound readout count
-  path, and skew between single clock leaves. The flow's repair on
-  global-route parasitics has not run on it.
-- The top grid drops an estimated 3.1% on VDD against its 1.4% share, worst
-  among the exchange unit's snapshot registers, where the grid below M8
-  limits (`runs/ir_estimate.rst`).
-- Each partition's `scan_en` pin carries 4.86 pF in the placed view, which
-  the top cannot drive within the slew limit. The partition must buffer it.
+- Partition timing. Sign-off of C10 misses setup by 89 ps at the read data
+  outputs and 45 ps from `core_rst_n` to the update stage's clock gates,
+  and hold by 16.8 ps on 66 chain links. The ECO stage swaps thresholds
+  only, because a route of the touched nets restarted the whole block.
+  Hold buffers need an incremental route that keeps the other nets' wires.
+  The longest paths start at single registers of the sequencer that feed
+  every macro column across the row, and the tree builder clocks the macros
+  about 60 ps before the registers (`runs/partition_route.rst`, section 6).
+- Partition electrical and clock slew: 130 pins over the slew limit at SS,
+  2 over the capacitance limit, and clock slew over 60 ps at TT on 118
+  clock pins.
+- Tile routing. The trial global route after the tree of T27 overflows
+  1,611, in the west strip beside partition 2's field pins and in the
+  exchange unit's rows. The flow's global route with repair did not
+  converge, and no detailed route has run (`runs/tile_route_trial.rst`).
+- Clock insertion across the hierarchy is about 640 ps against 600 ps. The
+  partition's depth is set by its gated branches, to which the tree builder
+  balances the free registers with delay buffers.
 - Flat timing, the clock figures across the hierarchy, the IR sum and the
-  reserved M7 track check are written and self-tested but wait for routed
-  data.
+  reserved M7 track check are written and self-tested but wait for the
+  routed tile. The reserved-track check reads signal wires only, and the
+  top grid's M7 lines were checked against the reserved tracks by a script
+  outside the repository (run I4).
 - Three surviving mutants that no port can show are listed with their
   reasons in `doc/verification.rst`.
-- RTL freeze is not declared.
+- RTL freeze is not declared. The partition's routed timing calls for one
+  more RTL change (copies of the sequencer's update registers for each pair
+  of macro columns), which waits for the next partition run.
 
 ## Documents
 
