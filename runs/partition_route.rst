@@ -330,8 +330,11 @@ drawn by ``flow/lib/save_layout.py`` from the stage's DEF.
 
 ``signoff run`` read the ECO stage's database, GDS and views (``make
 partition-timing-views`` with one corner for each session) and recorded
-its figures in ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL. Every
-check on the layout passed: routing, parasitics, DRC, LVS (traced to the
+its figures in ``runs/signoff.csv``. Its verdict was SIGNOFF FAIL, since
+thirteen rows of ``signoff/pending`` named checks that now passed. With
+those rows removed, a second run without ``--record`` on the same files
+read SIGNOFF OPEN, with 25 checks passed. Every check on the layout
+passed: routing, parasitics, DRC, LVS (traced to the
 cells' pins, since the kit has no LVS deck), the grid, power, the static
 drop, the corners and the gate-level simulations of the final netlist. The
 checks that stayed open are listed below and in ``signoff/pending``.

@@ -61,8 +61,8 @@ d6de1ec, and I4 from the working tree of abc78ed that was committed as
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
 | Static IR drop of the top | 1.4% of the supply | estimate 0.85% (VDD), 0.80% (VSS) before routing on T14's placement | run I4 |
-| Scan shift through every chain | every chain | 6 of 6 partition (placed), 33 of 33 tile (T28's tree) | `make scan-partition`, `make scan-tile` |
-| Sign-off, partition | SIGNOFF PASS | FAIL: slack, clocks, electrical open | sign-off of C10 |
+| Scan shift through every chain | every chain | 6 of 6 partition (routed C10), 33 of 33 tile (T28's tree) | `make scan-partition`, `make scan-tile` |
+| Sign-off, partition | SIGNOFF PASS | OPEN: 25 checks pass, slack, clocks and electrical open | sign-off of C10 |
 | Sign-off, tile | SIGNOFF PASS | not run on a routed database | |
 
 The top is 2.8 times the plan's estimate of 14,000 cells, with `LANES` = 32,
