@@ -128,7 +128,7 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 | `python3 tests/gen_cases.py` | regenerates the bench scripts in `tests/cases/` from the model |
 
 The test command is `make ci`, which `.ci/run` calls. It took 23 minutes on
-8 threads from a clean checkout of c92f412.
+8 threads from a clean checkout of 6a28121.
 
 ## Tools
 
