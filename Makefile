@@ -137,14 +137,24 @@ partition-final: $(PART_STAMPS)
 
 # The ECO stage repairs what sign-off finds on the routed database and is
 # written as the fill stage of the variant eco, so ORFS makes its final
-# report, netlist and GDS as for any other variant.
-$(PART_ECO)/6_1_fill.odb: $(PART_RESULTS)/6_final.odb flow/rxa_partition/eco.tcl flow/lib/apply_swaps.py
+# report, netlist and GDS as for any other variant. Setup is repaired first
+# by threshold swaps made outside any tool, then hold by buffers whose nets
+# alone are routed again.
+ECO_HOLD_MARGIN ?= 10
+
+$(PART_ECO)/6_0_swapped.odb: $(PART_RESULTS)/6_final.odb flow/rxa_partition/eco.tcl flow/rxa_partition/eco_session.tcl flow/lib/apply_swaps.py
 	rm -f $(PART_ECO)/6_0_eco_swaps.txt
 	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rxa_partition/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_ODB=$(PART_RESULTS)/6_final.odb ECO_SDC=$(PART_RESULTS)/6_final.sdc
 	touch $(PART_ECO)/6_0_eco_swaps.txt
 	openroad -python -no_init -exit flow/lib/apply_swaps.py $(PART_RESULTS)/6_final.odb \
 	  $(PART_ECO)/6_0_eco_swaps.txt $@
+	test -s $@
+
+$(PART_ECO)/6_1_fill.odb: $(PART_ECO)/6_0_swapped.odb flow/rxa_partition/eco_route.tcl flow/rxa_partition/eco_session.tcl
+	rm -f $@
+	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rxa_partition/eco_route.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_ODB=$< ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -s $@
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_1_fill.odb

@@ -2,34 +2,11 @@
 # eco.tcl : timing repair on the routed partition
 # ============================================================================
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_ODB)
-
-set ::clock_tree_built 1
-read_sdc $::env(PARTITION_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
+source $::env(BLOCK_DIR)/eco_session.tcl
 set results $::env(RESULTS_DIR)
 
-# ----------------------------------------------------------------------------
-# Extracted parasitics
-# ----------------------------------------------------------------------------
-# The kit has one set of extraction rules, read for both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/6_0_eco_start.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $results/6_0_eco_start.spef
-}
-
-puts "ECO start"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+extract_corners $results/6_0_eco_start.spef
+report_slacks "ECO start"
 
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
@@ -96,11 +73,7 @@ if {$setup_slack < 0} {
   close $swaps
 }
 
-puts "ECO end"
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_slacks "ECO end"
 
 # ----------------------------------------------------------------------------
 # Result

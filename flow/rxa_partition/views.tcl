@@ -73,7 +73,14 @@ write_timing_model -library_name rxa_partition_$corner [file join $view_dir rxa_
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
+# A routed database occupies M1 to M6 and its abstract is written as it
+# stands. One without signal wires gets the partition's layers blocked whole.
 if {$::env(VIEW_LEF) ne ""} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  if {$routed} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+  } else {
+    source [file join $::env(PROJECT_DIR) flow lib full_obstruction.tcl]
+    write_full_obstruction_lef $::env(VIEW_LEF)
+  }
   write_verilog -remove_cells [find_physical_only_masters] [file join $view_dir rxa_partition.v]
 }

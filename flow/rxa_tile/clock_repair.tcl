@@ -521,6 +521,81 @@ while {$again} {
 utl::info FLW 1012 "Reordered $reordered scan chains by clock leaf, $boundaries leaf changes, $removed link buffers removed."
 
 # ----------------------------------------------------------------------------
+# Scan links across a partition
+# ----------------------------------------------------------------------------
+# A chain that holds flops of the west column and of the store has one link
+# that spans a west partition. The router took T32's link straight over
+# partition 2 on its blocked M4 (299 gcells of overflow). Each such link
+# gets two buffers at the height of the middle channel, one above each end,
+# so that it runs up the column, along the channel and down the store.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rxa_partition"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set partition_y [lsort -integer -unique [concat {*}[lmap box $partition_boxes {list [$box yMin] [$box yMax]}]]]
+set channel_y [expr {([lindex $partition_y 1] + [lindex $partition_y 2]) / 2.0 / [$block getDbUnitsPerMicron]}]
+
+proc pin_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The reorder edited the chains in the database under the estimated
+# parasitics, which the buffer insertion refuses (EST-0104) until they are
+# estimated again.
+estimate_parasitics -placement
+set lane_links 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set si [$inst findITerm SI]
+  set net [$si getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_point $driver] x0 y0
+  lassign [pin_point $si] x1 y1
+  set spans 0
+  foreach box $partition_boxes {
+    set in_rows [expr {max($y0, $y1) > [$box yMin] && min($y0, $y1) < [$box yMax]}]
+    if {$in_rows && min($x0, $x1) < [$box xMin] && max($x0, $x1) > [$box xMax]} {
+      set spans 1
+    }
+  }
+  if {!$spans} {
+    continue
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set name scan_lane_$lane_links
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$inst getName]/SI] \
+    -location [list [expr {double($x1) / $micron}] $channel_y] -buffer_name ${name}_b -net_name ${name}_b
+  # The tool may number the names it is given, so the new buffer is found
+  # as the driver of the flop's scan input.
+  set second ""
+  foreach iterm [[$si getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set second [$iterm getInst]
+    }
+  }
+  if {$second eq "" || $second eq [$driver getInst]} {
+    utl::error FLW 1013 "no buffer in front of [$inst getName]/SI after its insertion"
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$second getName]/A] \
+    -location [list [expr {double($x0) / $micron}] $channel_y] -buffer_name ${name}_a -net_name ${name}_a
+  incr lane_links
+}
+utl::info FLW 1014 "$lane_links scan links across a partition sent along the middle channel."
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The stream and AHB budgets follow the mean clock arrival at the
@@ -532,6 +607,7 @@ estimate_parasitics -placement
 
 repair_timing_helper
 source $::env(BLOCK_DIR)/band_repeaters.tcl
+source $::env(BLOCK_DIR)/partition_repeaters.tcl
 detailed_placement
 check_placement -verbose
 

@@ -117,4 +117,21 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
 # Congestion is allowed so that a global route that still overflows is
 # written with its congestion report and can be judged.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The congested cells of T32 fell to 841 at the tenth iteration and rose to
+# 1,293 by the fifteenth, so the route stops after ten.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# The global route of T32 still overflows (1,082 after ten iterations), so
+# the detailed route is bounded to twelve passes: the first full pass ends
+# within a session, and the violations it leaves are counted by sign-off.
+export DETAILED_ROUTE_END_ITERATION = 12
+# Timing is repaired after detailed routing on extracted parasitics, since
+# repair at global route reran a congested router for each round.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The routed partition's layout is merged into the tile's GDS. The banks
+# have no layout in the kit.
+export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/flow_part/views/rxa_partition.gds
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -59,35 +59,7 @@ write_timing_model -library_name rxa_partition_$corner [file join $view_dir rxa_
 # ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
-# The placed block has no signal wires yet, so the obstruction is drawn
-# over M1 to M6 whatever the database holds. The top routes over it on M7
-# only.
 if {$::env(VIEW_LEF) ne ""} {
-  set raw_lef [file join $view_dir rxa_partition_raw.lef]
-  write_abstract_lef $raw_lef
-
-  set block  [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set die    [$block getDieArea]
-  set width  [format %.3f [expr {double([$die dx]) / $micron}]]
-  set height [format %.3f [expr {double([$die dy]) / $micron}]]
-
-  set source [open $raw_lef]
-  set text [read $source]
-  close $source
-
-  set obstruction "  OBS\n"
-  foreach layer {M1 M2 M3 M4 M5 M6} {
-    append obstruction "    LAYER $layer ;\n      RECT 0.000 0.000 $width $height ;\n"
-  }
-  append obstruction "  END\n"
-
-  # Whatever obstruction the writer drew is replaced by the full one.
-  regsub {\n  OBS\n.*?\n  END\n} $text "\n" text
-  regsub {\nEND rxa_partition\n} $text "\n${obstruction}END rxa_partition\n" text
-
-  set sink [open $::env(VIEW_LEF) w]
-  puts -nonewline $sink $text
-  close $sink
-  utl::info FLW 941 "Partition abstract $width x $height um written to $::env(VIEW_LEF)."
+  source [file join $::env(PROJECT_DIR) flow lib full_obstruction.tcl]
+  write_full_obstruction_lef $::env(VIEW_LEF)
 }

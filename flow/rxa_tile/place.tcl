@@ -181,92 +181,13 @@ repair_design
 # Repeaters out of the bank band
 source $::env(BLOCK_DIR)/band_repeaters.tcl
 
-# Repeaters on the nets between the west column and the store are put on
-# the straight line of their nets, over the partitions. Each is moved north
-# or south at the same x into the middle channel or an edge band, whichever
-# lies nearer the mean height of the ends of its repeater tree, so that all
-# repeaters of one net go the same way. Moved by the pins of their own nets
-# alone, or to the nearer side of the partition under them, the repeaters
-# of one readout net went partly into the channel and partly into the south
-# edge band (T23, T24), and the net between them crossed partition 2 on M3
-# and M5.
-proc pin_center_y {inst} {
-  set total 0.0
-  set count 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[$other getInst] ne $inst} {
-        set box [$other getBBox]
-        set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
-        incr count
-      }
-    }
-    foreach term [$net getBTerms] {
-      set box [$term getBBox]
-      set total [expr {$total + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr count
-    }
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
-
-set partition_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rxa_partition"} {
-    lappend partition_boxes [$inst getBBox]
-  }
-}
-set core       [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set moved 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set height [[$inst getMaster] getHeight]
-  foreach box $partition_boxes {
-    if {$x < [$box xMin] || $x >= [$box xMax] || $y + $height <= [$box yMin] || $y >= [$box yMax]} {
-      continue
-    }
-    set targets {}
-    foreach other $partition_boxes {
-      if {$x >= [$other xMin] && $x < [$other xMax]} {
-        lappend targets [expr {[$core yMin] + int(floor(double([$other yMin] - $height - [$core yMin]) / $row_height)) * $row_height}]
-        lappend targets [expr {[$core yMin] + int(ceil(double([$other yMax] - [$core yMin]) / $row_height)) * $row_height}]
-      }
-    }
-    if {[is_repeater $inst] && [$inst findITerm A] ne "NULL"} {
-      set ends [tree_ends $inst]
-      set center [expr {[llength $ends] ? [tcl::mathop::+ {*}$ends] / double([llength $ends]) : ""}]
-    } else {
-      set center [pin_center_y $inst]
-    }
-    if {$center eq ""} {
-      set center $y
-    }
-    set target ""
-    foreach candidate $targets {
-      if {$candidate >= [$core yMin] && $candidate + $height <= [$core yMax]
-          && ($target eq "" || abs($center - $candidate) < abs($center - $target))} {
-        set target $candidate
-      }
-    }
-    $inst setLocation $x $target
-    incr moved
-    break
-  }
-}
-utl::info FLW 985 "Moved $moved repair cells off the partitions."
+source $::env(BLOCK_DIR)/partition_repeaters.tcl
 
 # Placement ran without timing, so setup is repaired once here, before the
 # flow's own repair after the clock tree.
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 source $::env(BLOCK_DIR)/band_repeaters.tcl
+source $::env(BLOCK_DIR)/partition_repeaters.tcl
 
 global_connect

@@ -86,7 +86,8 @@ endif
 TILE_FLOORPLAN_SCRIPTS = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/config.mk rxa_tile/outline.tcl \
                            rxa_tile/pins.tcl rxa_tile/floorplan.tcl rxa_tile/regions.tcl rxa_tile/region_cut.py lib/reserve_tracks.tcl \
                            lib/scan_replace.tcl)
-TILE_PLACE_SCRIPTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl rxa_tile/band_repeaters.tcl lib/padding.tcl)
+TILE_PLACE_SCRIPTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl rxa_tile/band_repeaters.tcl \
+                           rxa_tile/partition_repeaters.tcl lib/padding.tcl)
 
 $(TILE_WORK)/floorplan.stamp: $(TILE_FLOORPLAN_SCRIPTS) $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib
 	rm -f $(TILE_RESULT)/2_1_floorplan.odb
