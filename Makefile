@@ -36,7 +36,7 @@ KIT_LEFS           = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
         partition-synth partition-floorplan partition-gp partition-place partition-check \
         partition-image tile-synth clean-partition clean-tile partition-cts partition-grt \
         partition-route partition-final partition-eco partition-timing-views partition-views partition-rules \
-        partition-signoff partition-scan ci-selftest signoff part-stages
+        partition-signoff partition-scan ci-selftest signoff part-stages partition-routed-image
 
 all: ci-flow
 
@@ -151,11 +151,22 @@ $(PART_ECO)/6_0_swapped.odb: $(PART_RESULTS)/6_final.odb flow/rxa_partition/eco.
 	  $(PART_ECO)/6_0_eco_swaps.txt $@
 	test -s $@
 
+# The routed round (ECO_ROUTE = 1) is off: in C11 its detailed route
+# routed every net again over the kept wires (445,353 violations at 30% of
+# the first pass), so the swapped database goes to the report as it is.
+ECO_ROUTE ?= 0
+
+ifeq ($(ECO_ROUTE),1)
 $(PART_ECO)/6_1_fill.odb: $(PART_ECO)/6_0_swapped.odb flow/rxa_partition/eco_route.tcl flow/rxa_partition/eco_session.tcl
 	rm -f $@
 	$(PART_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/rxa_partition/eco_route.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_route ECO_ODB=$< ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 	test -s $@
+else
+$(PART_ECO)/6_1_fill.odb: $(PART_ECO)/6_0_swapped.odb
+	cp $< $@
+	test -s $(PART_ECO)/6_1_fill.sdc
+endif
 
 $(PART_ECO)/6_final.gds: $(PART_ECO)/6_1_fill.odb
 	$(PART_ORFS) FLOW_VARIANT=eco do-6_report do-gds
@@ -185,6 +196,11 @@ partition-timing-views:
 partition-views: partition-eco
 	$(MAKE) partition-timing-views
 	cp $(PART_ECO)/6_final.gds $(PART_VIEWS)/rxa_partition.gds
+
+# Picture of the final layout, drawn from the ECO stage's DEF.
+partition-routed-image:
+	klayout -zz -r flow/lib/save_layout.py -rd layout_def=$(PART_ECO)/6_final.def \
+	  -rd lefs="$(PART_LEFS)" -rd png=$(PART_REPORTS)/routed.png
 
 # Padding and clock trunk layers of the final layout.
 partition-rules:

@@ -692,3 +692,15 @@ banks and the top's flip-flops. Trunks above the final buffer level route on
 M6 and M7 at the top and on M5 and M6 in the partitions, with lower layers
 only for pin access. The skew limit of 100 ps and the insertion delay limit
 of 600 ps hold across both levels, partition flip-flops included.
+
+13. RTL freeze
+==============
+
+The RTL is frozen at commit c756b34, the RTL that the first full pass
+takes through both levels to GDS and sign-off (runs C11 and T32). A later
+change to any file under ``rtl/`` needs a reason from a sign-off or flow
+report, a design review finding or a failing test, and the run records
+name the reason and the commit that carries it. The first such change in
+view is a copy of the sequencer's update registers for each pair of field
+macro columns, which the longest routed paths of runs C10 and C11 call for
+and which synthesis keeps apart only inside a kept module.

@@ -440,3 +440,114 @@ Unchecked and open
   merges equal registers with equal inputs even when they carry ``keep``
   (seen on a small case with read_slang and synth), so copies need a
   module that synthesis keeps.
+
+10. Run C11 routed, ECO and sign-off
+====================================
+
+C11 was built again from synthesis on a new machine, from commit d08ec5c
+(flow to routing, whose partition files equal c756b34's), with ``make
+partition-final NUM_CORES=8``. Its figures up to global route equal those
+of section 9, since the flow repeats exactly at a fixed thread count. The
+ECO stage, views and sign-off ran from the working tree of b4e62ca, with
+the routed ECO round switched off as committed next, with ``make
+partition-eco``, ``make
+partition-signoff NUM_CORES=6``, ``make partition-rules`` and ``make
+partition-scan``. Synthesis to GDS took 2 hours 30 minutes, 2 hours of it
+in the detailed route.
+
+Detailed route
+--------------
+
+The detailed route ended with no violation after seven passes (C10: seven
+passes). The violations after each pass are listed below; 243 mm of wire
+and 341,577 vias.
+
+====== =========== ==========
+Pass   Violations  Time (min)
+====== =========== ==========
+0      13,121      25
+1      2,559       35
+2      2,240       30
+3      120         20
+4      2           5
+5      2           0
+6      0           3
+====== =========== ==========
+
+ECO stage
+---------
+
+Extracted from the routed database and read with the flow constraints
+(``6_0_eco_start.spef``), C11 missed setup by 50.8 ps at SS (TNS -2.39 ns)
+and hold by 22.5 ps, against -167 ps and -16.8 ps for C10. The worst setup
+endpoint was ``wdata_in[13]`` of field macro 1. The threshold swaps
+changed 138 cells and took setup to -0.86 ps on the swapped database
+(TNS -1.3 ps), read in a session of its own.
+
+The new routed round (``flow/rxa_partition/eco_route.tcl``) repaired slew
+(21 buffers), setup (4 endpoints) and hold (625 buffers, stopped short by
+RSZ-0064), legalised the new cells alone, cleared the wires of the 1,307
+routed nets among the 1,953 that the repairs touched, and routed
+incrementally. Its global route wrote guides for every net (more than
+300,000), and the detailed route then routed every net again over the kept
+wires: 445,353 violations at 30% of its first pass, 25 minutes in, when it
+was stopped. The round is off in the flow (``ECO_ROUTE = 0``), and the
+swapped database went to the final report and GDS as it was. Why the
+incremental global route guided every net, and not only those cleared, was
+not traced.
+
+Sign-off
+--------
+
+``signoff run`` on the ECO stage's database, GDS and views (one corner a
+session) read SIGNOFF FAIL: 23 checks passed, ``ir`` failed, and
+``slack``, ``clocks`` and ``electrical`` stayed open under their rows in
+``signoff/pending``. Every check on the layout but the drop passed: DRC,
+LVS, routing, parasitics, the grid, power, the corners, gate-level
+simulation of the final netlist, crossings and the macros.
+
+============ ======================================================
+Check        Result
+============ ======================================================
+slack        setup -0.86 ps at SS on 4 of 8,900 endpoints
+             (``u_update.g_macro[7].valid_q[1]`` to
+             ``u_select.decision_field[0]``); hold -20.8 ps at FF
+             (207 endpoints, 1.27 ns in all), -19.5 ps at SS, -18.0
+             ps at TT, at the slice buffer's ``row_slice_data`` inputs
+             and on scan links
+clocks       clock slew at TT up to 111.4 ps against 60 ps on 129 of
+             4,104 clock pins (``seed_q[1]`` and others)
+electrical   65 pins over the slew limit at SS (worst 547 ps at the
+             input of repeater ``place4560``), 16 at TT and 1 at FF;
+             the six ``scan_in`` and six ``scan_out`` ports meet flops
+             with no buffer between
+ir           static drop 0.676% on VDD against 0.6%, at
+             ``clkbuf_leaf_22_core_clk`` (10.4, 26.7 um)
+============ ======================================================
+
+Power read 79.0 mW, cell area 4,092 um2 (C10: 3,826) and wire length
+243 mm. Paths through the field macros rest on their typical-only view and
+are estimates. ``runs/signoff.csv`` holds the run's figures.
+
+The project's own checks on the final layout: the scan shift simulation
+passed 6 of 6 chains (684 flops each, 1,432 shift cycles, 51 s in
+Verilator); the rule check found no padding violation among 6,597 padded
+cells, and 79 pieces of clock trunk wire off M5 and M6 beyond pin access,
+90.1 um in all (the longest 11.1 um of ``clknet_1_0_0_core_clk`` on M4),
+so ``make partition-rules`` fails. The routed layout is
+``runs/partition_routed.png`` (``make partition-routed-image``).
+
+Unchecked and open
+------------------
+
+- No hold buffer is in: the routed ECO round restarted the whole route.
+  The input hold misses rest on the port budget's minimum input delay of 0
+  at the mean clock arrival, against registers clocked up to 20 ps later.
+- The slew misses sit on placement repeaters whose routed wires came out
+  longer than estimated; no repair_design ran on the routed database.
+- The scan ports lost their buffers somewhere between placement and the
+  tree's chain reorder (C10 passed ``port_buffers``); not traced.
+- The drop rose from 0.54% (C10) to 0.676% with 266 um2 more cells; the
+  grid was not changed.
+- The detailed router left 90 um of trunk wire below M5, which the global
+  route's layer range does not bind.
