@@ -120,10 +120,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route_setup.tcl
 # The congested cells of T32 fell to 841 at the tenth iteration and rose to
 # 1,293 by the fifteenth, so the route stops after ten.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-# The global route of T32 still overflows (1,082 after ten iterations), so
-# the detailed route is bounded to twelve passes: the first full pass ends
-# within a session, and the violations it leaves are counted by sign-off.
-export DETAILED_ROUTE_END_ITERATION = 12
+# The global route of T32 still overflows (1,082 after ten iterations), and
+# the first pass of its detailed route takes about 46 minutes on 8 threads,
+# so the detailed route stops after its second pass (the iterations count
+# from 0): the first full pass reaches GDS and sign-off within a session,
+# and sign-off counts the violations it leaves. More passes wait for a
+# global route without overflow.
+export DETAILED_ROUTE_END_ITERATION ?= 1
 # Timing is repaired after detailed routing on extracted parasitics, since
 # repair at global route reran a congested router for each round.
 export SKIP_INCREMENTAL_REPAIR = 1
