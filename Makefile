@@ -153,7 +153,8 @@ $(PART_ECO)/6_0_swapped.odb: $(PART_RESULTS)/6_final.odb flow/rxa_partition/eco.
 
 # The routed round (ECO_ROUTE = 1) is off: in C11 its detailed route
 # routed every net again over the kept wires (445,353 violations at 30% of
-# the first pass), so the swapped database goes to the report as it is.
+# the first pass, and 445,850 at 40% with the guides of untouched nets
+# cleared), so the swapped database goes to the report as it is.
 ECO_ROUTE ?= 0
 
 ifeq ($(ECO_ROUTE),1)

@@ -491,10 +491,13 @@ routed nets among the 1,953 that the repairs touched, and routed
 incrementally. Its global route wrote guides for every net (more than
 300,000), and the detailed route then routed every net again over the kept
 wires: 445,353 violations at 30% of its first pass, 25 minutes in, when it
-was stopped. The round is off in the flow (``ECO_ROUTE = 0``), and the
-swapped database went to the final report and GDS as it was. Why the
-incremental global route guided every net, and not only those cleared, was
-not traced.
+was stopped. A second trial cleared the guides of every net that kept its
+wires before the detailed route, which then read 27,199 guides; it had no
+violation at 20% of its first pass and 445,850 at 40%, 20 minutes in, when
+it was stopped, so the guides were not the cause, and the cause was not
+traced. The round is off in the flow (``ECO_ROUTE = 0``), the guide
+clearing was taken out again, and the swapped database went to the final
+report and GDS as it was.
 
 Sign-off
 --------

@@ -138,18 +138,6 @@ if {$repairs} {
   utl::info FLW 973 "[dict size $touched] nets touched by the repairs, $destroyed routed nets cleared."
   global_route -end_incremental
 
-  # The incremental route leaves guides on every net, and the detailed
-  # router then routes every net again over its kept wires (C11: 445,353
-  # violations at 30% of the first pass). Only the cleared nets keep theirs.
-  set unguided 0
-  foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]] && [llength [$net getGuides]]} {
-      $net clearGuides
-      incr unguided
-    }
-  }
-  utl::info FLW 975 "Guides cleared on $unguided nets that keep their wires."
-
   # --------------------------------------------------------------------------
   # Detailed route of the cleared nets
   # --------------------------------------------------------------------------
