@@ -135,6 +135,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Finishing
 # ----------------------------------------------------------------------------
 # The routed partition's layout is merged into the tile's GDS. The banks
-# have no layout in the kit.
+# and the partition's field macros have no layout in the kit.
 export ADDITIONAL_GDS  = $(PROJECT_DIR)/build/flow_part/views/rxa_partition.gds
-export GDS_ALLOW_EMPTY = fakeram.*
+export GDS_ALLOW_EMPTY = fake.*
+export PRE_FINAL_REPORT_TCL = $(BLOCK_DIR)/final_report.tcl

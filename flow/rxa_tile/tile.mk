@@ -36,7 +36,7 @@ VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
 .PHONY: tile-views tile-floorplan tile-place tile-cts tile-grt tile-route tile-check tile-route-trial \
-        tile-congestion tile-image tile-early-placed tile-final tile-signoff tile-scan
+        tile-congestion tile-image tile-routed-image tile-early-placed tile-final tile-signoff tile-scan
 
 # ----------------------------------------------------------------------------
 # Partition views
@@ -152,6 +152,12 @@ tile-image:
 	klayout -zz -r $(TILE_PROJECT)/flow/lib/save_layout.py -rd layout_def=$(TILE_REPORT)/placed.def \
 	  -rd lefs="$(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rxa_partition.lef" \
 	  -rd png=$(TILE_WORK)/placed.png
+
+# Picture of the final layout, drawn from the final DEF.
+tile-routed-image:
+	klayout -zz -r $(TILE_PROJECT)/flow/lib/save_layout.py -rd layout_def=$(TILE_RESULT)/6_final.def \
+	  -rd lefs="$(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rxa_partition.lef" \
+	  -rd png=$(TILE_WORK)/routed.png
 
 tile-early-placed:
 	cd $(TILE_PROJECT) && $(SIGNOFF) run -j $(TILE_CORES) signoff/rxa_tile.toml \

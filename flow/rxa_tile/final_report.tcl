@@ -1,0 +1,9 @@
+# ============================================================================
+# final_report.tcl : resistance of M8 and M9 before the final report
+# ============================================================================
+
+# The platform gives M8 and M9 no resistance, and the drop analysis of the
+# final report then stops on the top grid's straps (PSM-0021). They get the
+# sheet values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
