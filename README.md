@@ -31,10 +31,13 @@ open (SIGNOFF FAIL on the drop; every other layout check, DRC and LVS
 among them, passes). The tile (run T32) is routed to GDS for the first
 time, dirty: its global route overflows 1,082 and its detailed route,
 bounded to two passes, leaves 17,326 violations; no timing repair ran
-after its tree. Its sign-off run had reported every check but DRC,
-routing, RTL and record when this state was landed (slack -428 ps setup
-and -99 ps hold, 811 shorts in LVS, and more in `signoff/pending`), so it
-has no verdict yet. The scan shift passes all 33 tile chains and the
+after its tree. Its sign-off run had reported every check but DRC and
+record when this state was landed (slack -428 ps setup and -99 ps hold,
+811 shorts in LVS, and more in `signoff/pending`), so it has no verdict
+yet. Its RTL check fails: the final netlist differs from the RTL around
+the AHB slave (34 outputs, 320 registers, 84 bank inputs), so a
+connection was lost in the tile's layout flow and T32's layout is not
+functional; the cause is not traced. The scan shift passes all 33 tile chains and the
 reserved M7 tracks are clear; flat timing (-727 ps setup, -550 ps hold)
 and the clock figures across the hierarchy (skew 379 ps, insertion
 708 ps) fail.
@@ -74,7 +77,7 @@ The older figures come from the runs named in `runs/README.rst`.
 | Static IR drop of the top | 1.4% of the supply | no figure (activity run fails on the final netlist); estimate 0.85% (VDD), 0.80% (VSS) before routing | sign-off run of T32; run I4 |
 | Scan shift through every chain | every chain | 6 of 6 partition (routed C11), 33 of 33 tile (routed T32) | `make partition-scan`, `make scan-tile` |
 | Sign-off, partition | SIGNOFF PASS | FAIL: 23 checks pass, ir fails, slack, clocks and electrical open | sign-off of C11 |
-| Sign-off, tile | SIGNOFF PASS | no verdict: DRC had not reported at landing; slack, clocks, electrical, power, ir, lvs open, structure, crossings, macros fail | sign-off run of T32 |
+| Sign-off, tile | SIGNOFF PASS | no verdict: DRC had not reported at landing; rtl, structure, crossings, macros fail; slack, clocks, electrical, power, ir, lvs, routing open | sign-off run of T32 |
 
 The top is 2.8 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
@@ -94,6 +97,9 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 - Partition drop of 0.676% against 0.6%, scan ports without buffers, clock
   slew at TT up to 111 ps against 60 ps, and 90 um of clock trunk that the
   detailed router put below M5.
+- Tile netlist: T32's final netlist differs from the RTL around the AHB
+  slave (sign-off's RTL check), with `fab_htrans[0]` unread; the scripts
+  that reconnect nets by hand after synthesis are the first suspects.
 - Tile sign-off: the run of T32 had no verdict at landing (DRC still
   running); the activity run's failure of the AHB check during fabric
   reset on the final netlist, the 81 unlisted crossings and the unread
