@@ -24,6 +24,13 @@ TILE_RTL        ?= $(filter-out $(PROJECT_DIR)/rtl/rxa_pkg.sv $(PARTITION_RTL),$
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_canonicalize.tcl
+
+# State machines keep their binary codes. The AHB slave's state, recoded in
+# five flops, woke up from all zeros in a code that its reset never leaves,
+# which the RTL cannot reach, since each of its eight codes is a state.
+export SYNTH_ARGS = -nofsm
+
 ifneq ($(wildcard $(PARTITION_VIEWS)/rxa_partition_slow.lib),)
 export VERILOG_FILES    = $(PROJECT_DIR)/rtl/rxa_pkg.sv $(TILE_RTL)
 export ADDITIONAL_LEFS += $(PARTITION_VIEWS)/rxa_partition.lef
@@ -33,7 +40,6 @@ else
 # and kept as a black box, and the field macro's views come with it.
 export VERILOG_FILES    = $(PROJECT_DIR)/rtl/rxa_pkg.sv $(TILE_RTL) $(PARTITION_RTL)
 export SYNTH_BLACKBOXES = rxa_partition
-export SYNTH_CANONICALIZE_TCL = $(BLOCK_DIR)/synth_canonicalize.tcl
 export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
 export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 endif
