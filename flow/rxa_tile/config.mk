@@ -133,9 +133,12 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
 # and sign-off counts the violations it leaves. More passes wait for a
 # global route without overflow.
 export DETAILED_ROUTE_END_ITERATION ?= 1
-# Timing is repaired after detailed routing on extracted parasitics, since
-# repair at global route reran a congested router for each round.
+# The stock repair at global route reran a congested router for each
+# round, and its incremental routes stop on the overflow. Repair runs once
+# on the first global route's parasitics instead, and a second global route
+# of the whole tile follows it (route_repair.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_repair.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing
