@@ -95,6 +95,11 @@ T33 b4e62ca   tile       clock tree     -75       n/r        +4.8 n/a      n/a  
 T33 b4e62ca   tile       route, tree    -255      -39.4      -14  1,427    n/a    n/r
 T34 b4e62ca   tile       clock tree     -79       -0.61      +4.8 n/a      n/a    n/r
 T34 b4e62ca   tile       route, tree    -254      -46.8      -11  1,947    n/a    n/r
+T35 8463fc7   tile       clock tree     -42       -0.25      +6.6 n/a      n/a    n/r
+T35 17d934f   tile       global route   -204      -90.3      -28  854      n/a    n/r
+T35 17d934f   tile       route repair   -119      -5.05      -6.5 830      n/a    n/r
+T35 17d934f   tile       detail route   n/r       n/r        n/r  n/a      44,661 n/r
+T35 17d934f   tile       sign-off       -154      -9.09      -29  n/a      n/r    n/r
 I1  n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -150,6 +155,13 @@ from the routed database, and its ECO row is the ECO stage's own figure
 after threshold swaps. The sign-off run on the ECO database has its own
 row in ``runs/signoff.csv``.
 
+T35 is the first tile built on the routed partition's views of C11
+(``runs/tile_route_trial.rst``, section 48). Its clock tree row ran from
+the working tree of 8463fc7 and the rest from 17d934f, with the detailed
+route given one pass on the command line. Its global route row is the
+first route before repair, and its route repair row the second route
+after ``route_repair.tcl``.
+
 Run I1 estimated the static IR drop of both levels before routing, on the
 clock tree databases of C9 and T14 (``runs/ir_estimate.rst``). The table
 has no column for it, so its figures stand in that record: a worst drop of
@@ -193,7 +205,9 @@ tile_route_trial.rst             regions by minimum cut; narrower west column
                                  partition clock trunk and latency balance;
                                  scan chains by clock leaf; store split into
                                  rows and pair channels, repeaters out of the
-                                 bank band
+                                 bank band; tile synthesis without state
+                                 recoding, arrays mapped by word; one repair
+                                 at global route and a second route (T35)
 ir_estimate.rst                  bump sites over the tile; static drop estimated
                                  before routing, top grid over its share
 ================================ ===============================================

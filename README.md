@@ -17,7 +17,7 @@ four partitions west and east, the eight banks at the centre, the exchange
 unit in the rows north of the banks, the rest of the store's logic in the
 rows south of them, and each bank pair's own logic in its pair channel.
 The routed partition of run C11 is `runs/partition_routed.png`, and the
-routed tile of run T32, under its filler cells, `runs/tile_routed.png`.
+routed tile of run T35, under its filler cells, `runs/tile_routed.png`.
 
 ## Status
 
@@ -28,26 +28,27 @@ ended clean in seven passes, and after the ECO stage's threshold swaps it
 misses setup by 0.86 ps on 4 endpoints and hold by 20.8 ps, with slew,
 clock slew, unbuffered scan ports and a static drop of 0.676% against 0.6%
 open (SIGNOFF FAIL on the drop; every other layout check, DRC and LVS
-among them, passes). The tile (run T32) is routed to GDS for the first
-time, dirty: its global route overflows 1,082 and its detailed route,
-bounded to two passes, leaves 17,326 violations; no timing repair ran
-after its tree. Its sign-off run had reported every check but DRC and
-record when this state was landed (slack -428 ps setup and -99 ps hold,
-811 shorts in LVS, and more in `signoff/pending`), so it has no verdict
-yet. Its RTL check fails: the final netlist differs from the RTL around
-the AHB slave (34 outputs, 320 registers, 84 bank inputs), so a
-connection was lost in the tile's layout flow and T32's layout is not
-functional; the cause is not traced. The scan shift passes all 33 tile chains and the
-reserved M7 tracks are clear; flat timing (-727 ps setup, -550 ps hold)
-and the clock figures across the hierarchy (skew 379 ps, insertion
-708 ps) fail.
+among them, passes).
+
+The tile (run T35) is routed to GDS on the routed partition's views, dirty.
+Its synthesis now keeps binary state codes and RTL register names, and the
+RTL check, the crossings, gate-level simulation and the activity run pass
+on its final netlist. Timing is repaired once at global route, which took
+setup from -204 ps to -119 ps there and gives -154 ps at sign-off (T32:
+-428 ps). The second global route still overflows 830, and the detailed
+route, given one pass, leaves 44,661 violations, so LVS finds 1,728 shorts.
+The tile's static drop is 1.21% (VDD) and 1.02% (VSS) against 1.4%, an
+estimate on the banks' typical-only model. The scan shift passes all 33
+tile chains and the reserved M7 tracks are clear. Flat timing (-610 ps
+setup, -459 ps hold) and the clock figures across the hierarchy (skew
+309 ps, insertion 614.5 ps) fail.
 
 C11 ran from commit d08ec5c (flow to GDS; its partition files equal
 c756b34's) and from the working tree of b4e62ca with the routed ECO round
-off as committed in 17b28e5 (ECO, views and sign-off). T32 ran from the
-working tree of d08ec5c with the views of C11's tree database (placement
-and tree), from the working trees of b4e62ca and addeb14 (global and
-detailed route) and from eb1e712 (final and sign-off).
+off as committed in 17b28e5 (ECO, views and sign-off). T35 ran from the
+working tree of 8463fc7 (synthesis, placement and tree) and from 17d934f
+(global and detailed route, final and sign-off), with one detailed route
+pass given on the command line against the flow's two.
 The older figures come from the runs named in `runs/README.rst`.
 
 | Target | Bound | Measured | Source |
@@ -64,18 +65,18 @@ The older figures come from the runs named in `runs/README.rst`.
 | Partition DRC and LVS (sign-off) | pass | pass | sign-off of C11 |
 | Partition static IR drop | 0.6% of the supply | 0.676% (VDD) | sign-off of C11 |
 | Partition trunk layers, padding | M5 and M6; no violation | 90 um of trunk below M5; 0 | `make partition-rules` on C11 |
-| Tile setup and hold after the clock tree | 0 | -69.7 ps at SS, +4.8 ps (placement estimates) | run T32 |
-| Tile global route overflow | none | 1,082 after ten iterations | run T32 |
-| Tile detailed route | no violation | 17,326 after two passes | run T32 |
-| Tile setup and hold, routed | 0 | -428 ps at SS, -99 ps hold at SS | sign-off run of T32, without DRC |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 708.2 ps, 379.1 ps at SS | `make clock-hierarchy` on T32 and C11 |
-| Flat timing across the hierarchy | 0 | setup -727.4 ps, hold -550.0 ps at SS | `make flat-timing` on T32 and C11 |
-| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T32 |
+| Tile setup and hold after the clock tree | 0 | -42.2 ps at SS, +6.6 ps (placement estimates) | run T35 |
+| Tile global route overflow | none | 830 after repair and a second route | run T35 |
+| Tile detailed route | no violation | 44,661 after one pass | run T35 |
+| Tile setup and hold, routed | 0 | -154.1 ps at SS, -28.8 ps hold at FF | sign-off run of T35 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 614.5 ps, 309.4 ps at SS | `make clock-hierarchy` on T35 and C11 |
+| Flat timing across the hierarchy | 0 | setup -609.7 ps, hold -459.3 ps at SS | `make flat-timing` on T35 and C11 |
+| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T35 |
 | SLVT share | at most 25% | 10.3% partition synthesis | run C9 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
-| Static IR drop of the top | 1.4% of the supply | no figure (activity run fails on the final netlist); estimate 0.85% (VDD), 0.80% (VSS) before routing | sign-off run of T32; run I4 |
-| Scan shift through every chain | every chain | 6 of 6 partition (routed C11), 33 of 33 tile (routed T32) | `make partition-scan`, `make scan-tile` |
+| Static IR drop of the top | 1.4% of the supply | 1.21% (VDD), 1.02% (VSS), estimates (typical-only bank model) | sign-off run of T35 |
+| Scan shift through every chain | every chain | 6 of 6 partition (routed C11), 33 of 33 tile (routed T35) | `make partition-scan`, `make scan-tile` |
 | Sign-off, partition | SIGNOFF PASS | FAIL: 23 checks pass, ir fails, slack, clocks and electrical open | sign-off of C11 |
 | Sign-off, tile | SIGNOFF PASS | no verdict: DRC had not reported at landing; rtl, crossings, macros fail (structure passes with `fab_htrans[0]` now listed as unread); slack, clocks, electrical, power, ir, lvs, routing open | sign-off run of T32 |
 
@@ -97,23 +98,22 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 - Partition drop of 0.676% against 0.6%, scan ports without buffers, clock
   slew at TT up to 111 ps against 60 ps, and 90 um of clock trunk that the
   detailed router put below M5.
-- Tile netlist: T32's final netlist differs from the RTL around the AHB
-  slave (sign-off's RTL check); the scripts
-  that reconnect nets by hand after synthesis are the first suspects.
-- Tile sign-off: the run of T32 had no verdict at landing (DRC still
-  running); the activity run's failure of the AHB check during fabric
-  reset on the final netlist and the 81 unlisted crossings were not
-  traced; `make ir-sum` waits for a tile drop.
-- Tile routing. The global route still overflows 1,082 (M3 and M5 in the
-  store's rows, M5 in the west column, M6 and M7), and the detailed route
-  is bounded to two passes, so the tile's layout has routing violations.
-  Timing repair after routing (an ECO like the partition's) is not written
-  for the tile. T34's placement and tree (committed flow) took every
-  signal wire off the partitions in the trial but was not routed; its one
-  clock leaf net across partition 2 on M6 is open
-  (`runs/tile_route_trial.rst`, sections 43 to 45).
-- The tile was built on partition views written from C11's tree database;
-  sign-off reads the routed partition's views.
+- Tile routing. The second global route still overflows 830 (M5 and M6
+  in the store's rows and the west column, M7, M3), and the detailed route
+  ran one pass, so the tile's layout has routing violations and shorts.
+  No repair runs after the detailed route (`runs/tile_route_trial.rst`,
+  sections 48 and 49).
+- Tile clocks. The reset synchroniser's last stage is clocked 177 ps
+  before every other register, port skew is 69.7 ps against 46.9 ps, and
+  clock slew at TT reaches 146 ps. Across the hierarchy skew is 309 ps,
+  and without that one stage the registers span 133 ps.
+- Flat timing finds hold misses of up to 459 ps at the stream input
+  registers, which the tile's own sign-off does not show; not traced.
+- A partition flow change for hold, slew, clock slew and the grid (run
+  C12, branch `part-c12`, not merged) met hold after the tree but read
+  -112.5 ps of setup at global route, and its detailed route was not
+  finished (`runs/partition_route.rst`, section 11, on that branch).
+- `make signoff` from a clean checkout was not run end to end.
 - Three surviving mutants that no port can show are listed with their
   reasons in `doc/verification.rst`.
 - Copies of the sequencer's update registers for each pair of macro
