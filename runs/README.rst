@@ -99,7 +99,7 @@ T35 8463fc7   tile       clock tree     -42       -0.25      +6.6 n/a      n/a  
 T35 17d934f   tile       global route   -204      -90.3      -28  854      n/a    n/r
 T35 17d934f   tile       route repair   -119      -5.05      -6.5 830      n/a    n/r
 T35 17d934f   tile       detail route   n/r       n/r        n/r  n/a      44,661 n/r
-T35 17d934f   tile       sign-off       -154      -9.09      -29  n/a      n/r    n/r
+T35 17d934f   tile       sign-off       -154      -9.09      -29  n/a      3,656  6,799
 I1  n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2  n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a

@@ -16,3 +16,21 @@ rxa_partition,setup_slack_ns,-0.000861
 rxa_partition,synth_cells,22877
 rxa_partition,timed_endpoints,18158
 rxa_partition,wire_length_um,243062
+rxa_tile,bench_busy_end_ns,7859.5
+rxa_tile,bench_busy_start_ns,5379.5
+rxa_tile,bench_cycles,11512
+rxa_tile,bench_stall_pct,16.662
+rxa_tile,bench_trials_per_cycle,128
+rxa_tile,cell_area_um2,6799.03
+rxa_tile,core_area_um2,83440.2
+rxa_tile,die_area_um2,83828.2
+rxa_tile,excepted_endpoints,374
+rxa_tile,exceptions,18
+rxa_tile,hold_slack_ns,-0.13853
+rxa_tile,max_delays_ns,13.437
+rxa_tile,period_ns,0.937
+rxa_tile,power_mw,99.6317
+rxa_tile,setup_slack_ns,-0.154133
+rxa_tile,synth_cells,40299
+rxa_tile,timed_endpoints,32994
+rxa_tile,wire_length_um,944262

@@ -75,10 +75,11 @@ The older figures come from the runs named in `runs/README.rst`.
 | SLVT share | at most 25% | 10.3% partition synthesis | run C9 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
+| Static IR drop, levels added | 2% per rail | 1.885% (VDD), 1.596% (VSS); fails on the partition's share | `make ir-sum` on T35 and C11 |
 | Static IR drop of the top | 1.4% of the supply | 1.21% (VDD), 1.02% (VSS), estimates (typical-only bank model) | sign-off run of T35 |
 | Scan shift through every chain | every chain | 6 of 6 partition (routed C11), 33 of 33 tile (routed T35) | `make partition-scan`, `make scan-tile` |
 | Sign-off, partition | SIGNOFF PASS | FAIL: 23 checks pass, ir fails, slack, clocks and electrical open | sign-off of C11 |
-| Sign-off, tile | SIGNOFF PASS | no verdict: DRC had not reported at landing; rtl, crossings, macros fail (structure passes with `fab_htrans[0]` now listed as unread); slack, clocks, electrical, power, ir, lvs, routing open | sign-off run of T32 |
+| Sign-off, tile | SIGNOFF PASS | FAIL: 18 checks pass; levels fails (no partition run on the copied GDS); routing, drc (3,656 markers), lvs (1,728 shorts), slack, clocks, electrical open; crossings, macros, power, ir and record failed only on rows or entries since corrected | sign-off run of T35 |
 
 The top is 2.8 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
