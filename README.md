@@ -147,8 +147,8 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 | `make ir-estimate` | static IR drop of both levels before routing, an estimate |
 | `python3 tests/gen_cases.py` | regenerates the bench scripts in `tests/cases/` from the model |
 
-The test command is `make ci`, which `.ci/run` calls. It took 28 minutes on
-8 threads from a clean checkout of addeb14.
+The test command is `make ci`, which `.ci/run` calls. It took 23 minutes on
+8 threads from a clean checkout of 923ad90.
 
 ## Tools
 
