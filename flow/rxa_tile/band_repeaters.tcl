@@ -83,6 +83,12 @@ set band_east  [lindex [lsort -integer [lmap box $bank_boxes {$box xMax}]] end]
 set band_south [lindex [lsort -integer [lmap box $bank_boxes {$box yMin}]] 0]
 set band_north [lindex [lsort -integer [lmap box $bank_boxes {$box yMax}]] end]
 
+# With ::band_moves set to 0 only the procedures above are defined, for
+# partition_repeaters.tcl, and no repeater is moved.
+if {[info exists ::band_moves] && !$::band_moves} {
+  return
+}
+
 set core       [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set band_moved 0

@@ -2,9 +2,13 @@
 # route_repair.tcl : tile repair on global route parasitics
 # ============================================================================
 
-# The incremental routes of the stock stage stop on the tile's overflow
-# (GRT-0116), so the repair here is followed by a second global route of
-# the whole tile, with congestion allowed as in the first.
+# As in the stock stage, the repair updates the global route of the nets
+# that it changes, and an incremental route takes the moves of the
+# legalisation that follows, so no net but those is routed again. Repeaters stay
+# where the repair put them: once the banks faced their pins to the rows
+# (T37), the first global route had no overflow, and moving the repair's
+# repeaters out of the bank band and routing the whole tile again took the
+# repaired setup from +0.2 ps to -132.6 ps.
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
@@ -16,8 +20,11 @@ report_tns
 # ----------------------------------------------------------------------------
 # Slew, setup and hold
 # ----------------------------------------------------------------------------
+set route_command [expr {[info commands ::stage_global_route] ne "" ? "::stage_global_route" : "global_route"}]
 repair_design_helper
 repair_timing_helper
+$route_command -start_incremental
+set ::band_moves 0
 source $::env(BLOCK_DIR)/band_repeaters.tcl
 source $::env(BLOCK_DIR)/partition_repeaters.tcl
 detailed_placement
@@ -25,11 +32,10 @@ check_placement -verbose
 global_connect
 
 # ----------------------------------------------------------------------------
-# Second global route
+# End of the incremental route
 # ----------------------------------------------------------------------------
-set route_command [expr {[info commands ::stage_global_route] ne "" ? "::stage_global_route" : "global_route"}]
-$route_command -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+$route_command -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
