@@ -33,7 +33,7 @@ HIER_TILE_SPEF_fast ?= $(HIER_TILE_SIGNOFF)/parasitics/FF.spef
 HIER_PART_SPEF_slow ?= $(HIER_PART_SIGNOFF)/parasitics/SS.spef
 HIER_PART_SPEF_fast ?= $(HIER_PART_SIGNOFF)/parasitics/FF.spef
 HIER_SDC            ?= $(HIER_PROJECT)/flow/sdc/rxa_tile_func.sdc
-HIER_TILE_DEF       ?= $(HIER_PROJECT)/build/flow_tile/results/asap7/rxa_tile/base/6_final.def
+HIER_TILE_DEF       ?= $(HIER_PROJECT)/build/flow_tile/results/asap7/rxa_tile/eco/6_final.def
 
 # ----------------------------------------------------------------------------
 # Libraries

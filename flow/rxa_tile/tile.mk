@@ -35,7 +35,7 @@ TILE_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_tile/config.mk \
 VIEW_FLOW = $(TILE_MAKE) DESIGN_CONFIG=$(TILE_PROJECT)/flow/rxa_partition/config.mk \
               WORK_HOME=$(TILE_WORK)/partition_views CORNERS=
 
-.PHONY: tile-views tile-stages tile-floorplan tile-place tile-cts tile-grt tile-route tile-check tile-route-trial \
+.PHONY: tile-views tile-stages tile-floorplan tile-place tile-cts tile-grt tile-route tile-check tile-route-trial tile-eco \
         tile-congestion tile-image tile-routed-image tile-early-placed tile-final tile-signoff tile-scan
 
 # ----------------------------------------------------------------------------
@@ -156,14 +156,45 @@ tile-route: tile-stages
 tile-final: tile-stages
 	$(TILE_LATE_FLOW) $(TILE_RESULT)/6_final.gds
 
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Setup is repaired on the routed tile by threshold swaps alone (eco.tcl),
+# which apply_swaps.py makes on the routed database, and the result is
+# written as the fill stage of the variant eco, so that ORFS makes its final
+# report, netlist and GDS as for any other variant.
+TILE_ECO_RESULT = $(TILE_WORK)/results/asap7/rxa_tile/eco
+
+$(TILE_ECO_RESULT)/6_0_swapped.odb: $(TILE_RESULT)/6_final.odb $(TILE_PROJECT)/flow/rxa_tile/eco.tcl \
+                                    $(TILE_PROJECT)/flow/lib/apply_swaps.py
+	rm -f $(TILE_ECO_RESULT)/6_0_eco_swaps.txt
+	$(TILE_LATE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$<
+	test -f $(TILE_ECO_RESULT)/6_0_eco_swaps.txt
+	openroad -python -no_init -exit $(TILE_PROJECT)/flow/lib/apply_swaps.py $< \
+	  $(TILE_ECO_RESULT)/6_0_eco_swaps.txt $@
+	test -s $@
+
+$(TILE_ECO_RESULT)/6_1_fill.odb: $(TILE_ECO_RESULT)/6_0_swapped.odb
+	cp $< $@
+	test -s $(TILE_ECO_RESULT)/6_1_fill.sdc
+
+$(TILE_ECO_RESULT)/6_final.gds: $(TILE_ECO_RESULT)/6_1_fill.odb
+	$(TILE_LATE_FLOW) FLOW_VARIANT=eco do-6_report do-gds
+
+tile-eco: tile-final
+	$(MAKE) -f $(TILE_PROJECT)/flow/rxa_tile/tile.mk $(TILE_ECO_RESULT)/6_final.gds
+
 # Sign-off and the scan check of the finished tile, whose chains run through
 # the routed partition.
-tile-signoff: tile-final
+tile-signoff: tile-eco
 	$(SIGNOFF) run -j $(TILE_CORES) signoff/rxa_tile.toml --record --out $(TILE_PROJECT)/build/signoff/rxa_tile
 
-tile-scan: tile-final
-	$(MAKE) -f $(TILE_PROJECT)/Makefile scan-tile SCAN_TILE=$(TILE_RESULT)/6_final.odb \
-	  SCAN_TILE_PARTITION=$(TILE_PROJECT)/build/flow_part/results/asap7/rxa_partition/eco/6_final.odb
+TILE_SCAN_PARTITION ?= $(TILE_PROJECT)/build/flow_part/views/rxa_partition.odb
+
+tile-scan: tile-eco
+	$(MAKE) -f $(TILE_PROJECT)/Makefile scan-tile SCAN_TILE=$(TILE_ECO_RESULT)/6_final.odb \
+	  SCAN_TILE_PARTITION=$(TILE_SCAN_PARTITION)
 
 # ----------------------------------------------------------------------------
 # Placed-design checks, picture and early sign-off
@@ -182,9 +213,9 @@ tile-image:
 	  -rd lefs="$(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rxa_partition.lef" \
 	  -rd png=$(TILE_WORK)/placed.png
 
-# Picture of the final layout, drawn from the final DEF.
+# Picture of the final layout, drawn from the ECO stage's DEF.
 tile-routed-image:
-	klayout -zz -r $(TILE_PROJECT)/flow/lib/save_layout.py -rd layout_def=$(TILE_RESULT)/6_final.def \
+	klayout -zz -r $(TILE_PROJECT)/flow/lib/save_layout.py -rd layout_def=$(TILE_ECO_RESULT)/6_final.def \
 	  -rd lefs="$(TILE_PLATFORM)/lef/asap7_tech_1x_201209.lef $(wildcard $(TILE_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(TILE_PLATFORM)/lef/fakeram_256x128.lef $(TILE_VIEWS)/rxa_partition.lef" \
 	  -rd png=$(TILE_WORK)/routed.png
 
