@@ -142,11 +142,13 @@ export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_repair.tcl
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The first pass of the detailed route takes about 50 minutes on 7 threads
-# while the global route still overflows (T35), so the route stops after
-# its fourth pass (the iterations count from 0), and the final stage and a
-# sign-off run still fit in a session. Sign-off counts what it leaves.
-export DETAILED_ROUTE_END_ITERATION ?= 3
+# The first pass of the detailed route took about 50 minutes on 7 threads
+# while the global route still overflowed (T35). The global route has had
+# no overflow since the banks were turned (T37), and the partition, routed
+# so, needed seven passes to reach no violation (C13), so the route stops
+# after its seventh pass (the iterations count from 0), and the final stage
+# and a sign-off run still fit in a session. Sign-off counts what it leaves.
+export DETAILED_ROUTE_END_ITERATION ?= 6
 
 # ----------------------------------------------------------------------------
 # Finishing
