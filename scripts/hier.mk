@@ -33,6 +33,11 @@ HIER_TILE_SPEF_fast ?= $(HIER_TILE_SIGNOFF)/parasitics/FF.spef
 HIER_PART_SPEF_slow ?= $(HIER_PART_SIGNOFF)/parasitics/SS.spef
 HIER_PART_SPEF_fast ?= $(HIER_PART_SIGNOFF)/parasitics/FF.spef
 HIER_SDC            ?= $(HIER_PROJECT)/flow/sdc/rxa_tile_func.sdc
+# Ports that the func mode leaves untimed on purpose: scan inputs are false
+# paths there (the shift mode times them), and the asynchronous resets reach
+# only their synchronisers, whose crossing sign-off judges. An endpoint fed
+# only from these is counted apart from the unconstrained ones.
+HIER_UNTIMED_FROM   ?= scan_in* core_rst_n fab_rst_n
 HIER_TILE_DEF       ?= $(HIER_PROJECT)/build/flow_tile/results/asap7/rxa_tile/eco/6_final.def
 
 # ----------------------------------------------------------------------------
@@ -67,7 +72,7 @@ hier_session = echo "Flat session $(3), corner $(1)"; \
                  FLAT_TOP=$(HIER_TOP) FLAT_TOP_NETLIST=$(HIER_TILE_NETLIST) FLAT_TOP_SPEF=$(HIER_TILE_SPEF_$(1)) \
                  FLAT_BLOCK=$(HIER_BLOCK) FLAT_BLOCK_NETLIST=$(HIER_PART_NETLIST) \
                  FLAT_BLOCK_SPEF=$(HIER_PART_SPEF_$(1)) FLAT_BLOCK_INSTANCES="$(HIER_INSTANCES)" \
-                 FLAT_SDC=$(HIER_SDC) FLAT_REPORT=$(HIER_OUT) FLAT_THREADS=$(HIER_THREADS) $(HIER_CLOCK) \
+                 FLAT_SDC=$(HIER_SDC) FLAT_UNTIMED_FROM="$(HIER_UNTIMED_FROM)" FLAT_REPORT=$(HIER_OUT) FLAT_THREADS=$(HIER_THREADS) $(HIER_CLOCK) \
                  $(STA) -no_splash -threads $(HIER_THREADS) -exit $(HIER_PROJECT)/scripts/$(2) \
                  > $(HIER_OUT)/$(3)_$(1).txt 2>&1; status=$$?; cat $(HIER_OUT)/$(3)_$(1).txt
 
@@ -184,7 +189,7 @@ HIER_TOY    = HIER_TOP=hier_flat_tile HIER_BLOCK=hier_flat_part HIER_OUT=$(HIER_
               HIER_TILE_NETLIST=$(HIER_INPUTS)/hier_flat_tile.v HIER_PART_NETLIST=$(HIER_INPUTS)/hier_flat_part.v \
               HIER_TILE_SPEF_slow=$(HIER_INPUTS)/hier_flat_tile.spef HIER_TILE_SPEF_fast=$(HIER_INPUTS)/hier_flat_tile.spef \
               HIER_PART_SPEF_slow=$(HIER_INPUTS)/hier_flat_part.spef HIER_PART_SPEF_fast=$(HIER_INPUTS)/hier_flat_part.spef \
-              HIER_SDC=$(HIER_CASES)/hier_flat.sdc \
+              HIER_SDC=$(HIER_CASES)/hier_flat.sdc HIER_UNTIMED_FROM= \
               "HIER_LIBERTY_slow=$(call hier_toy_liberty,SS)" "HIER_LIBERTY_fast=$(call hier_toy_liberty,FF)"
 hier_toy_liberty = $(addprefix $(HIER_LIB_DIR)/,asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib \
                      asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz fakeram_512x8.lib)
@@ -218,6 +223,9 @@ hier-selftest:
 	$(call hier_case,flat_missing_spef,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_PART_SPEF_fast=$(HIER_TEST)/none.spef,fail,none.spef is missing); \
 	$(call hier_case,flat_open_net,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_TILE_SPEF_slow=$(HIER_TEST)/hier_flat_tile_open.spef,fail,Unannotated drivers +1$$); \
 	$(call hier_case,flat_unconstrained,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_SDC=$(HIER_TEST)/hier_flat_unconstrained.sdc,fail,Unconstrained endpoints +1$$); \
+	$(call hier_case,flat_untimed_listed,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_SDC=$(HIER_CASES)/hier_flat_false_in.sdc HIER_UNTIMED_FROM=din,pass,Untimed by the mode +1$$); \
+	$(call hier_case,flat_untimed_unlisted,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_SDC=$(HIER_CASES)/hier_flat_false_in.sdc,fail,Unconstrained endpoints +1$$); \
+	$(call hier_case,flat_untimed_no_port,$(HIER_SUB) flat-timing $(HIER_TOY) HIER_UNTIMED_FROM=nowhere,fail,no port matches nowhere); \
 	$(call hier_case,flat_missing_copy,$(HIER_SUB) flat-timing $(HIER_TOY) "HIER_INSTANCES=u_part0 u_part1 u_part2",fail,the copies of hier_flat_part are); \
 	$(call hier_case,clock_good,$(HIER_SUB) clock-hierarchy $(HIER_TOY),pass,CLOCK HIERARCHY PASS); \
 	$(call hier_case,clock_skewed,$(HIER_SUB) clock-hierarchy $(HIER_TOY) HIER_TILE_SPEF_slow=$(HIER_TEST)/hier_flat_tile_skewed.spef,fail,Skew +1[0-9][0-9]\.[0-9] ps); \
