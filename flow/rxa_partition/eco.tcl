@@ -60,6 +60,20 @@ if {$setup_slack < 0} {
   }
   utl::info FLW 972 "$restored resized cells kept their old size."
 
+  # Keeping the old widths can leave the block slower than it came in (C14:
+  # -8.8 ps before, -22.7 ps after one upsized cell went back to its old
+  # size). Such a round is dropped whole and the database stays as routed.
+  set end_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$end_slack < $setup_slack} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] ne [$inst getMaster]} {
+        $inst swapMaster [dict get $before $name]
+      }
+    }
+    utl::info FLW 975 "The swaps left setup at $end_slack ps against $setup_slack ps before and were dropped."
+  }
+
   # A database written from this session has lost the wires of every net
   # on a swapped cell (3,183 open nets in C10), so the swaps are written
   # out and made on the routed database by apply_swaps.py, outside any tool.

@@ -44,7 +44,8 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
 }
-if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -verbose
@@ -73,6 +74,19 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {
     incr restored
   }
   utl::info FLW 973 "$restored resized cells kept their old size."
+
+  # A round that leaves the tile slower than it came in is dropped whole,
+  # as in the partition's ECO stage.
+  set end_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$end_slack < $setup_slack} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $before $name] && [dict get $before $name] ne [$inst getMaster]} {
+        $inst swapMaster [dict get $before $name]
+      }
+    }
+    utl::info FLW 975 "The swaps left setup at $end_slack ps against $setup_slack ps before and were dropped."
+  }
 }
 
 # Every instance that this session created or removed would need a route,
