@@ -819,14 +819,50 @@ Unchecked and open
 - The tile was not built on C13's views, since C13 misses setup by
   188 ps; the tile's runs stay on C11's views.
 
-13. Run C14 to global route
-===========================
+13. Run C14
+===========
 
 C14 is C13's tree database taken through the global route stage with the
 repair of 5a5915e, on 6 threads in a work area of its own. The repair on
 the route's parasitics inserted 474 buffers for slew and capacitance, 144
 for setup and 304 for hold, and the stage ended at +4.1 ps of setup slack
-(C13 at the same stage: -370.7 ps, C11: -54.2 ps) with no overflow. Its
-detailed route was stopped early in its first pass so that the session's
-work could be landed, so C14 has no routed figure and no sign-off run.
+(C13 at the same stage: -370.7 ps, C11: -54.2 ps) with no overflow.
 
+Its detailed route ran on 7 threads for 2 h 10 min and reached no
+violation in six passes (14,870, 3,220, 2,603, 105, 9, 0). The scan shift
+simulation (``make partition-scan``) passes all 6 chains. The ECO stage
+then found setup at -8.8 ps and hold at +12.1 ps on the extracted
+database. Its threshold swaps reached +0.7 ps, but one of the six swapped
+cells had been sized up, and kept at its old width in the faster flavour
+it left setup at -22.7 ps. From ff53c5e the ECO stage drops a round that
+ends worse than it began, and C14's database went to sign-off as routed.
+
+Sign-off of C14 (``signoff run`` from the tree of e8af4d2 with that ECO
+fix, in a work area whose views are C14's):
+
+================================ ===================== =====================
+Figure                           C13                   C14
+================================ ===================== =====================
+setup WNS at SS                  -187.9 ps (78 ends)   -5.0 ps (2 ends)
+setup TNS at SS                  -1.96 ns              -0.008 ns
+hold at FF                       -40.8 ps (6 ends)     +12.1 ps
+hold at SS and TT                pass                  +15.0 ps, +19.9 ps
+pins over the slew limit at SS   79                    0
+pins over the capacitance limit  1                     0
+clock slew at TT                 133.1 ps (63 pins)    137.6 ps (62 pins)
+static drop on VDD               0.653%                0.650%
+cell area                        3,935 um2             4,061 um2
+sign-off                         OPEN, 23 pass         FAIL, 23 pass (*)
+================================ ===================== =====================
+
+(*) The one failing item is the pending row of the electrical check,
+which no longer fails and was then removed from ``signoff/pending``; the
+run is otherwise OPEN on slack, clocks and ir. The two setup misses are
+the input ``row_slice_data[45]`` to ``u_slice_buffer.head[45]``. DRC,
+LVS, routing, equivalence, gate-level simulation and mutants pass.
+``make partition-rules`` on C14 finds no padding violation and 107 clock
+trunk wires off M5 and M6 beyond pin access, 178.9 um in all (C11: 79 and
+90.1 um). The routed picture ``runs/partition_routed.png`` is C14's.
+
+C14's views were not yet used by a tile: the tile of T38 is built on
+C11's.
