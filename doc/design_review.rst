@@ -95,5 +95,9 @@ in their native orientation put their address, control and write data pins
 at the north end of the pin edge, so the write data and addresses of all
 eight banks climbed the pair channels from the rows south of the banks and
 overflowed M5 at each channel's south end; the banks now stand upside down,
-and the first global route of run T37 has no overflow. The bench runs and
+and the first global route of run T37 has no overflow. Nor did it find
+that the top's power grid reaches the partitions' M6 pins only through
+32 nm M7 lines: once the partitions' own power was counted (run T38), the
+tile's drop reached 4.97% on VDD and 6.52% on VSS, which is open in the
+run records. The bench runs and
 their results are listed in the README with the commit that gave them.

@@ -110,8 +110,10 @@ T35  17d934f   tile       sign-off       -154      -9.09      -29  n/a      3,65
 C13  8c8a217   partition  clock tree     +4.6      0.0        +15  n/a      n/a    n/r
 C13  8c8a217   partition  global route   -370.7    n/r        n/r  0        n/a    n/r
 C13  8c8a217   partition  detail route   -256.5    -9.07      -41  n/a      0      n/r
-C13  8c8a217    partition  sign-off       -188      -1.96      -41  n/a      0      3,935
+C13  8c8a217   partition  sign-off       -188      -1.96      -41  n/a      0      3,935
 C14  5a5915e   partition  global route   +4.1      n/r        n/r  0        n/a    n/r
+C14  5a5915e   partition  detail route   -8.8      -0.018     +12  n/a      0      n/r
+C14  ff53c5e   partition  sign-off       -5.0      -0.008     +12  n/a      0      4,061
 T36a 1ae14d8   tile       clock tree     -37       -0.19      -0.8 n/a      n/a    n/r
 T36a 1ae14d8   tile       global route   -202      -59.0      -54  747      n/a    n/r
 T36a 1ae14d8   tile       route repair   -241      -34.6      -23  731      n/a    n/r
@@ -122,6 +124,9 @@ T36c 0061497   tile       global route   n/r       n/r        n/r  645      n/a 
 T37  f9b7d53   tile       clock tree     -1.8      -0.005     +6.9 n/a      n/a    n/r
 T37  f9b7d53   tile       global route   -126      -51.9      -24  0        n/a    n/r
 T37  f9b7d53   tile       route repair   -133      -13.85     -4.6 0        n/a    n/r
+T38  0af76fc   tile       route repair   -61       -1.03      +3.6 0        n/a    n/r
+T38  b498cfb   tile       detail route   -192      -10.33     -28  n/a      291    n/r
+T38  ff53c5e   tile       sign-off       -92       -3.32      -28  n/a      168    6,795
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -191,6 +196,15 @@ and T37 are trials from T35's synthesis on C11's views
 (``runs/tile_route_trial.rst``, sections 50 and 52); T37 ran with the
 bank orientation that f9b7d53 then committed. Their route repair rows are
 the second global route after ``route_repair.tcl``.
+
+C14's detailed route and sign-off ran from e8af4d2 in a work area of
+their own with the ECO guard of ff53c5e, which dropped the stage's swaps
+(``runs/partition_route.rst``, section 13); its detailed route row is the
+ECO stage's reading of the extracted routed database. T38 took T37's tree
+database through the global route of 0af76fc and the detailed route of
+b498cfb, on C11's views; its detailed route row is the tile ECO stage's
+reading before its swaps, and its sign-off row the run of ff53c5e
+(``runs/tile_route_trial.rst``, sections 53 and 54).
 
 The C12 rows are three trials and the run itself, each built from
 synthesis on 8 threads from the commit named (Partition Floorplan and
