@@ -194,9 +194,18 @@ partition-timing-views:
 	cp $(PART_VIEW_ODB) $(PART_VIEWS)/rxa_partition.odb
 	cp $(PART_RESULTS)/1_2_yosys.v $(PART_VIEWS)/rxa_partition_synth.v
 
+# The views are made again only when the final database, its GDS, the
+# view script or the constraints are newer than the views' GDS, which is
+# copied last. The tile, built beside the partition's checks in 'make
+# signoff', then never reads a view while it is written.
 partition-views: partition-eco
+	$(MAKE) $(PART_VIEWS)/rxa_partition.gds
+
+$(PART_VIEWS)/rxa_partition.gds: $(PART_ECO)/6_final.gds $(PART_ECO)/6_final.odb flow/rxa_partition/views.tcl \
+                                 flow/sdc/rxa_partition_func.sdc
+	rm -f $@
 	$(MAKE) partition-timing-views
-	cp $(PART_ECO)/6_final.gds $(PART_VIEWS)/rxa_partition.gds
+	cp $(PART_ECO)/6_final.gds $@
 
 # Picture of the final layout, drawn from the ECO stage's DEF.
 partition-routed-image:
@@ -221,16 +230,26 @@ partition-scan: partition-eco
 # ----------------------------------------------------------------------------
 # Each level is rebuilt to GDS and every check runs, even after an earlier
 # one failed, so that one run lists every miss. The tile is built on the
-# routed partition's views. The target fails when any step failed.
-SIGNOFF_STEPS = partition-signoff partition-rules partition-scan \
-                tile-signoff tile-scan flat-timing clock-hierarchy ir-sum rules-m7
+# routed partition's views, and its layout (tile-eco, on TILE_CORES
+# threads) is made while the partition's checks run. The target fails when
+# any step failed; the tile's layout log is build/signoff/tile_layout.log.
+SIGNOFF_PARTITION_STEPS = partition-signoff partition-rules partition-scan
+SIGNOFF_TILE_STEPS      = tile-signoff tile-scan flat-timing clock-hierarchy ir-sum rules-m7
+SIGNOFF_MAKE            = $(MAKE) --no-print-directory PARTITION_ROUTED_VIEWS=$(PART_VIEWS)
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step PARTITION_ROUTED_VIEWS=$(PART_VIEWS) || failed="$$failed $$step"; \
+	@mkdir -p $(BUILD)/signoff; rm -f $(BUILD)/signoff/failed_steps; \
+	$(SIGNOFF_MAKE) partition-views || echo partition-views >> $(BUILD)/signoff/failed_steps; \
+	{ $(SIGNOFF_MAKE) tile-eco > $(BUILD)/signoff/tile_layout.log 2>&1 || \
+	    echo tile-eco >> $(BUILD)/signoff/failed_steps; } & \
+	for step in $(SIGNOFF_PARTITION_STEPS); do \
+	  $(SIGNOFF_MAKE) $$step || echo $$step >> $(BUILD)/signoff/failed_steps; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed steps:$$failed"; exit 1; fi; \
+	wait; tail -5 $(BUILD)/signoff/tile_layout.log; \
+	for step in $(SIGNOFF_TILE_STEPS); do \
+	  $(SIGNOFF_MAKE) $$step || echo $$step >> $(BUILD)/signoff/failed_steps; \
+	done; \
+	if [ -s $(BUILD)/signoff/failed_steps ]; then echo "failed steps:" $$(cat $(BUILD)/signoff/failed_steps); exit 1; fi; \
 	echo "every sign-off step passed"
 
 # ----------------------------------------------------------------------------
