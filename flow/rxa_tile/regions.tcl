@@ -221,6 +221,47 @@ foreach member $port_cone {
 }
 utl::info FLW 977 "Port cone of [llength $port_cone] gates seeded west."
 
+# The readout buffer's write side: the enables of its entries' clock gates
+# and the entries' data. Left to the cut, that logic went to the store, and
+# in T40 the path from the entry count (west) to a clock gate enable (west)
+# ran 190 um east and back, 592 ps of the cycle (-59 ps after the tree),
+# and the entries' data took the same way (-76 ps). Its fan-in is seeded
+# west up to the first register, so the store's registered return data
+# crosses the channel once. The walk stops at gates that also feed the
+# store, such as the read requests.
+set write_roots {u_stream_out.g_entry*}
+set ::feeds_store_seen [dict create]
+proc feeds_store_once {seeds inst} {
+  set name [$inst getName]
+  if {![dict exists $::feeds_store_seen $name]} {
+    dict set ::feeds_store_seen $name [feeds_store $seeds $inst]
+  }
+  return [dict get $::feeds_store_seen $name]
+}
+set in_port_cone [dict create]
+foreach member $port_cone {
+  dict set in_port_cone [$member getName] 1
+}
+set write_cone {}
+set walked [dict create]
+foreach inst $cells {
+  if {![matches_any [plain_name $inst] $write_roots]} {
+    continue
+  }
+  foreach member [fan_in_cone $inst [list feeds_store_once $seed_of]] {
+    set name [$member getName]
+    if {![dict exists $in_port_cone $name] && ![dict exists $walked $name]} {
+      dict set walked $name 1
+      lappend write_cone $member
+    }
+  }
+}
+foreach member $write_cone {
+  set index [dict get $index_of [$member getName]]
+  lset graph_cells $index "cell [$member getName] west"
+}
+utl::info FLW 978 "Readout write cone of [llength $write_cone] gates seeded west."
+
 # ----------------------------------------------------------------------------
 # Minimum cut
 # ----------------------------------------------------------------------------
