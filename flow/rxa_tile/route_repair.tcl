@@ -26,7 +26,14 @@ report_tns
 set ::env(HOLD_SLACK_MARGIN) 15
 set route_command [expr {[info commands ::stage_global_route] ne "" ? "::stage_global_route" : "global_route"}]
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+# The hold repair ends when a pass inserts nothing. In T41 it kept one
+# endpoint (u_part1/row_slice_data[101], 3.7 ps inside the 15 ps margin,
+# so met by 11.3 ps) for over 330 passes at about 5 s each, inserting and
+# taking back buffers, after the other 705 were repaired within 40 passes.
+# Setup took 586 passes there, so the bound applies to hold alone.
+set hold_passes 150
+repair_timing_helper -hold -max_passes $hold_passes
 
 # ----------------------------------------------------------------------------
 # Shift-mode hold
@@ -39,7 +46,7 @@ repair_timing_helper
 unset_path_exceptions -from [get_ports scan_in*]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
 report_worst_slack -min
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -verbose
 report_worst_slack -min
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports scan_in*]
