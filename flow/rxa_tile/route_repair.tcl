@@ -27,12 +27,15 @@ set ::env(HOLD_SLACK_MARGIN) 15
 set route_command [expr {[info commands ::stage_global_route] ne "" ? "::stage_global_route" : "global_route"}]
 repair_design_helper
 repair_timing_helper -setup
-# The hold repair ends when a pass inserts nothing. In T41 it kept one
-# endpoint (u_part1/row_slice_data[101], 3.7 ps inside the 15 ps margin,
-# so met by 11.3 ps) for over 330 passes at about 5 s each, inserting and
-# taking back buffers, after the other 705 were repaired within 40 passes.
-# Setup took 586 passes there, so the bound applies to hold alone.
-set hold_passes 150
+# The hold repair ends when a pass inserts nothing. In T41's first route
+# repair it kept one endpoint (u_part1/row_slice_data[101], 3.7 ps inside
+# the 15 ps margin, so met by 11.3 ps) for over 330 rows of its progress
+# table, inserting and taking back buffers, after the other 705 endpoints
+# were met within 50 rows. Bounded to 150 passes, its second route repair
+# ended after about 700 rows and 1,252 s, so a pass is about five rows,
+# and 40 passes leave room for the ten or so that the real misses took. Setup
+# is repaired in a call of its own, so the bound applies to hold alone.
+set hold_passes 40
 repair_timing_helper -hold -max_passes $hold_passes
 
 # ----------------------------------------------------------------------------
@@ -43,11 +46,22 @@ repair_timing_helper -hold -max_passes $hold_passes
 # scan_in[24] into the core reset synchroniser. Those paths are timed here
 # with the shift controls set and repaired for hold alone, and the func
 # constraints are then restored, since the stage writes them out.
+#
+# The shift cycle is 10 ns (the shift mode's constraints), but these
+# constraints keep the functional period, so a hold buffer on a scan input
+# ate the setup slack of its 937 ps cycle and the repair refused it: in T41
+# it inserted 7 buffers and left -130.4 ps at u_core_reset_sync.stage1's
+# scan input. For the repair alone, the paths from the scan inputs get ten
+# cycles for setup, with their hold check kept at the launch edge; both
+# exceptions are taken off again below.
 unset_path_exceptions -from [get_ports scan_in*]
 set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_multicycle_path -setup 10 -from [get_ports scan_in*]
+set_multicycle_path -hold 9 -from [get_ports scan_in*]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -verbose
 report_worst_slack -min
+unset_path_exceptions -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports scan_in*]
 
