@@ -101,5 +101,9 @@ that the top's power grid reaches the partitions' M6 pins only through
 tile's drop reached 4.97% on VDD and 6.52% on VSS. Run T39 puts an M7
 line of one net in every gap over the partitions and lists the partition's
 supply pins in 2.7 um pieces, and the estimate before routing then adds
-the levels to 1.393% and 1.345% (run I5); no sign-off has judged it yet. The bench runs and
+the levels to 1.393% and 1.345% (run I5); no sign-off has judged it yet.
+Nor did it find that the minimum cut of the tile's regions put the readout
+buffer's write logic in the store, 190 um from the entries and clock gates
+that it drives, which stalled the setup repair of runs T39 and T40; from
+df14d3d that logic stands in the west column (run T41). The bench runs and
 their results are listed in the README with the commit that gave them.

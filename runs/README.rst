@@ -134,6 +134,10 @@ T39  a670086   tile       clock tree     -73.5     -3.60      +7.7 n/a      n/a 
 T39  a670086   tile       global route   -152.5    -41.6      -18  0        n/a    n/r
 T40  a670086   tile       clock tree     -71.1     -3.78      +7.9 n/a      n/a    n/r
 T40  a670086   tile       global route   -177.4    -56.1      -24  0        n/a    n/r
+T41a df14d3d   tile       clock tree     -51.3     -0.56      +3.0 n/a      n/a    n/r
+T41  df14d3d   tile       clock tree     -51.3     -0.56      +3.0 n/a      n/a    n/r
+T41  c905d45   tile       global route   -81.7     -9.66      -13  0        n/a    n/r
+T41  c905d45   tile       route repair   -7.9      -0.13      -5.6 0        n/a    n/r
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -224,6 +228,12 @@ database (``runs/tile_route_trial.rst``, section 56). Their global route
 rows are the first route before repair. T39 was stopped in the repair
 there, and T40 ran with the repair margins given on make's command line
 for every stage, as 097b736 then committed.
+
+T41a is a trial from synthesis to the tree with the readout fix of
+df14d3d, in T40's work area on C15's routed views. T41 is ``make
+signoff`` from a clean clone (``runs/tile_route_trial.rst``, sections 58
+and 59); its route stage ran with c905d45's route repair, whose second
+global route gives the route repair row.
 
 The C12 rows are three trials and the run itself, each built from
 synthesis on 8 threads from the commit named (Partition Floorplan and
