@@ -138,6 +138,7 @@ T41a df14d3d   tile       clock tree     -51.3     -0.56      +3.0 n/a      n/a 
 T41  df14d3d   tile       clock tree     -51.3     -0.56      +3.0 n/a      n/a    n/r
 T41  c905d45   tile       global route   -81.7     -9.66      -13  0        n/a    n/r
 T41  c905d45   tile       route repair   -7.9      -0.13      -5.6 0        n/a    n/r
+T41  c905d45   tile       detail route   n/r       n/r        n/r  n/a      3,166  n/r
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a

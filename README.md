@@ -33,21 +33,23 @@ miss. The drop (0.650%) and clock slew at TT (137.6 ps) still miss.
 
 The tile's last sign-off is run T38's (on C11's views), dirty: setup -92.2
 ps, 977 routed slew misses, and a drop of 4.97% on VDD and 6.52% on VSS
-once the partitions' own power was counted. Two faults behind the drop are
-changed for run T39, which no sign-off has judged yet. The partition's
-abstract lists its M6 supply pins as 2.7 um pieces, since the grid
-analysis draws a block's current at the centre of each pin rectangle, and
-the top grid has an M7 line of one net in every gap between reserved
-tracks over the partitions. The estimate before routing on C15 and T39
-(run I5) adds to 1.393% (VDD) and 1.345% (VSS). T39 also repairs on the
-global route with the partition's slew, capacitance and hold margins,
-repairs the shift paths from the scan inputs for hold, and runs its M7
-lines to the die edge, so that none ends on its V7 cuts. T39, laid out on
-views from C15's tree database, was stopped in its setup repair on the
-global route, which stalled at -73.5 ps on the readout FIFO's clock gate
-enables, so it has no routed figure or sign-off. Its design repair there
-took 104 minutes, and a trial with the margins from placement on (T40) cut
-that to 23, so 097b736 sets them for every stage.
+once the partitions' own power was counted. Its successors carry fixes
+that no sign-off has judged yet: the partition's M6 supply pins as 2.7 um
+pieces and an M7 line of one net in every gap over the partitions (the
+estimate before routing, run I5, adds to 1.393% and 1.345%), M7 lines to
+the die edge, repair margins for slew, capacitance and hold from
+placement on, a hold repair of the shift paths, and, from df14d3d, the
+readout buffer's write logic in the west column beside its entries. That
+logic had stood in the store, 190 um away, and stalled the setup repair
+of runs T39 and T40 at -73.5 and -89 ps.
+
+Run T41 is the first tile that `make signoff` built, from a clean clone
+on C15's routed views. Its tree stage reads -51.3 ps (T39: -73.5), its
+global route -81.7 ps with no overflow (T39: -152.5), and its route
+repair left -7.9 ps of setup and -5.6 ps of hold.
+Its detailed route stopped after seven passes with 3,166 violations, 3,085
+of them among the banks between x = 200 and 300 um (T38: 291), and the run
+was stopped at the session's end, before its ECO stage and sign-off.
 
 The figures below come from the runs named in their rows;
 `runs/README.rst` lists every run and its commit.
@@ -66,9 +68,10 @@ The figures below come from the runs named in their rows;
 | Partition DRC and LVS (sign-off) | pass | pass | sign-off of C14 and C15 |
 | Partition static IR drop | 0.6% of the supply | 0.650% (VDD) | sign-off of C14 and C15 |
 | Partition trunk layers, padding | M5 and M6; no violation | 178.9 um of trunk off M5 and M6; 0 | `make partition-rules` on C14 |
-| Tile setup and hold after the clock tree | 0 | -1.8 ps at SS, +6.9 ps (placement estimates) | run T37, whose tree T38 kept |
-| Tile global route overflow | none | 0 after repair (T35: 830) | run T38 |
-| Tile detailed route | no violation | 291 after seven passes (T35: 44,661 after one) | run T38 |
+| Tile setup and hold after the clock tree | 0 | -51.3 ps at SS, +3.0 ps (placement estimates; T37 on C11's views: -1.8 ps) | run T41 |
+| Tile global route overflow | none | 0, first route and after repair (T35: 830) | run T41 |
+| Tile setup and hold after the route repair | 0 | -7.9 ps at SS, -5.6 ps hold (global route parasitics) | run T41 |
+| Tile detailed route | no violation | 3,166 after seven passes (T38: 291; T35: 44,661 after one) | run T41 |
 | Tile setup and hold, routed | 0 | -92.2 ps at SS, -27.6 ps hold at FF | sign-off run of T38 |
 | Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 695.3 ps, 178.7 ps at SS | `make clock-hierarchy` on T38 and C11 |
 | Flat timing across the hierarchy | 0 | setup -140.7 ps at SS (inside C11), hold -27.6 ps at FF; no unconstrained endpoint | `make flat-timing` on T38 and C11, at 430caec |
@@ -92,28 +95,31 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 
 ## Open
 
-- No tile has been routed with the new grid, margins and shift-hold
-  repair (T39 stopped at its global route, `runs/tile_route_trial.rst`,
-  sections 56 and 57).
-- The readout FIFO's clock gates in the west column are clocked 373 ps
-  ahead of the counter that drives their enables (-59 ps after the tree
-  in T40), which stalled T39's setup repair.
+- Run T41 was stopped at the session's end after its detailed route
+  (`runs/tile_route_trial.rst`, section 59), so no tile since T38 has a
+  sign-off, and `make signoff` has not reached its tile checks.
+- Shift-mode hold: T41's route repair left -130.4 ps at the core reset
+  synchroniser's scan input. 70778ba gives those paths the shift cycle
+  for setup during that repair, and bounds the hold repair to 40 passes;
+  neither has run.
 - Tile timing and electrical, last signed off in T38: setup -92.2 ps,
   hold -27.6 ps at FF, 977 pins over the slew limit at SS. No repair that
   resizes or buffers runs after the detailed route.
 - Tile power: T38 read 4.97% (VDD) and 6.52% (VSS). The grid changes of
   T39 are judged only by the estimate before routing (run I5).
-- Tile routing: T38 had 291 violations and 38 shorts after seven passes,
-  and 139 DRC markers from M7 lines that ended on their V7 cuts, which
-  T39's grid removes.
+- Tile routing: T41's detailed route left 3,166 violations after seven
+  passes, 3,085 of them among the banks (T38: 291, with 38 shorts in its
+  GDS and 139 DRC markers from M7 lines that ended on their V7 cuts,
+  which T39's grid removes).
 - Tile clocks: port skew 94.5 ps against 46.9 ps, clock slew at TT 135 ps,
   and across the hierarchy a skew of 178.7 ps and insertion of 695.3 ps
   (T38 on C11).
 - Partition: setup -5.0 ps on two inputs, drop 0.650% against 0.6%, clock
   slew at TT up to 137.6 ps against 60 ps, and 178.9 um of clock trunk
   off M5 and M6.
-- `make signoff` ran its partition steps from a clean checkout (C15); its
-  tile steps have not run end to end.
+- `make signoff` ran its partition steps twice from clean checkouts (C15,
+  T41), and built T41's tile through its detailed route; the tile's ECO
+  stage, sign-off and checks under it have not run end to end.
 - Three surviving mutants that no port can show are listed with their
   reasons in `doc/verification.rst`.
 - Copies of the sequencer's update registers for each pair of macro
