@@ -9,7 +9,8 @@
 # band stays there only when every end of its tree, from the first driver
 # that is no repeater to every load behind repeaters, lies in the band (the
 # slice chains, the write data, the bank inputs). Any other is moved at the
-# same x to the band's edge nearer the mean height of those ends.
+# same x to the mean height of those ends, or to the band's edge nearer that
+# mean when it lies in the band.
 set block [ord::get_db_block]
 
 proc is_repeater {inst} {
@@ -118,7 +119,18 @@ foreach inst [$block getInsts] {
   set center [expr {[tcl::mathop::+ {*}$ends] / double([llength $ends])}]
   set below [expr {[$core yMin] + int(floor(double($band_south - $height - [$core yMin]) / $row_height)) * $row_height}]
   set above [expr {[$core yMin] + int(ceil(double($band_north - [$core yMin]) / $row_height)) * $row_height}]
-  $inst setLocation $x [expr {abs($center - $band_south) < abs($center - $band_north) ? $below : $above}]
+  # A repeater whose ends lie on average outside the band goes to the row of
+  # that mean. T41 put all 1,146 moved repeaters on the first row outside
+  # the band, and the rows just below the banks ended 98% and 112% full.
+  set center_row [expr {[$core yMin] + int(floor(double($center - $height / 2 - [$core yMin]) / $row_height)) * $row_height}]
+  if {$center < $band_south} {
+    set y [expr {max([$core yMin], min($below, $center_row))}]
+  } elseif {$center > $band_north} {
+    set y [expr {min([$core yMax] - $height, max($above, $center_row))}]
+  } else {
+    set y [expr {abs($center - $band_south) < abs($center - $band_north) ? $below : $above}]
+  }
+  $inst setLocation $x $y
   incr band_moved
 }
 utl::info FLW 986 "Moved $band_moved repeaters out of the bank band."

@@ -589,6 +589,7 @@ estimate_parasitics -placement
 repair_timing_helper
 source $::env(BLOCK_DIR)/band_repeaters.tcl
 source $::env(BLOCK_DIR)/partition_repeaters.tcl
+source $::env(BLOCK_DIR)/store_padding.tcl
 detailed_placement
 check_placement -verbose
 

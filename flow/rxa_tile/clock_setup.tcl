@@ -2,7 +2,7 @@
 # clock_setup.tcl : macro clocks held back, scan enable tree, wire model
 # ============================================================================
 
-source $::env(FLOW_LIB)/padding.tcl
+source $::env(BLOCK_DIR)/store_padding.tcl
 
 # Trunks run on M6 and M7 only, so the tree is sized with M6 wire. The
 # platform's clock estimate is far more resistive than M6.

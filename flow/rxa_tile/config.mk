@@ -92,6 +92,9 @@ export GPL_KEEP_OVERFLOW     = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS     = 1
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
+# Legalisation keeps two free sites beside every cell below the banks
+# (store_padding.tcl), where T41's detailed route left 3,108 violations.
+export PRE_DETAIL_PLACE_TCL  = $(BLOCK_DIR)/store_padding.tcl
 # The placement improver after legalisation ignores the padding of complex
 # cells, and the stage's own check then stopped on the cell that it moved.
 export ENABLE_DPO            = 0

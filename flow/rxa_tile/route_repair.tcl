@@ -69,6 +69,7 @@ $route_command -start_incremental
 set ::band_moves 0
 source $::env(BLOCK_DIR)/band_repeaters.tcl
 source $::env(BLOCK_DIR)/partition_repeaters.tcl
+source $::env(BLOCK_DIR)/store_padding.tcl
 detailed_placement
 check_placement -verbose
 global_connect

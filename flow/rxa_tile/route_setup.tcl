@@ -2,7 +2,7 @@
 # route_setup.tcl : padding, clock layers and capacity before routing
 # ============================================================================
 
-source $::env(FLOW_LIB)/padding.tcl
+source $::env(BLOCK_DIR)/store_padding.tcl
 source $::env(FLOW_LIB)/clock_layers.tcl
 
 # The exchange unit's gated clocks have their roots side by side in the
