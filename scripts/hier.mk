@@ -231,6 +231,7 @@ hier-selftest:
 	$(call hier_case,clock_skewed,$(HIER_SUB) clock-hierarchy $(HIER_TOY) HIER_TILE_SPEF_slow=$(HIER_TEST)/hier_flat_tile_skewed.spef,fail,Skew +1[0-9][0-9]\.[0-9] ps); \
 	$(call hier_case,ir_good,$(HIER_IR) $(HIER_CASES)/hier_ir_tile.json 1.4,pass,IR SUM PASS); \
 	$(call hier_case,ir_over,$(HIER_IR) $(HIER_CASES)/hier_ir_tile_over.json 1.4,fail,over its 1.4); \
+	$(call hier_case,ir_open,$(HIER_IR) $(HIER_CASES)/hier_ir_tile_open.json 1.4,fail,hier_ir_tile_open.json \(OPEN\)); \
 	$(call hier_case,ir_error,$(HIER_IR) $(HIER_CASES)/hier_ir_tile_error.json 1.4,fail,the ir check error); \
 	$(call hier_case,ir_missing,$(HIER_IR) $(HIER_TEST)/none.json 1.4,fail,cannot be read); \
 	$(call hier_case,ir_estimate_missing,$(HIER_SUB) ir-estimate IR_BUILD=$(HIER_TEST)/ir IR_PART_ODB=$(HIER_TEST)/none.odb,fail,none.odb or its SDC is missing); \

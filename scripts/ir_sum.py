@@ -34,7 +34,9 @@ def level_drops(name, path, rails):
     if check is None:
         raise Unreadable(f"{name}: the run in {path} has no ir check")
     items = {item["name"]: item for item in check.get("items", [])}
-    if check.get("status") not in ("pass", "fail"):
+    # A check is open when each of its misses has a pending row: its drops
+    # are measured as for a failed one.
+    if check.get("status") not in ("pass", "fail", "open"):
         reason = next((item["text"] for item in items.values() if item["status"] == "error"), "no reason given")
         raise Unreadable(f"{name}: the ir check {check.get('status')} ({reason})")
 
