@@ -139,6 +139,10 @@ T41  df14d3d   tile       clock tree     -51.3     -0.56      +3.0 n/a      n/a 
 T41  c905d45   tile       global route   -81.7     -9.66      -13  0        n/a    n/r
 T41  c905d45   tile       route repair   -7.9      -0.13      -5.6 0        n/a    n/r
 T41  c905d45   tile       detail route   n/r       n/r        n/r  n/a      3,166  n/r
+T41  c905d45   tile       sign-off       -27.5     -0.94      -8.1 n/a      255    7,391
+T42  f1650fb   tile       clock tree     -44.8     -1.79      +4.6 n/a      n/a    n/r
+T42  f1650fb   tile       global route   -98.7     -12.22     -13  0        n/a    n/r
+T42  f1650fb   tile       route repair   -15.1     -0.25      +1.9 0        n/a    n/r
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
