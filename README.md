@@ -31,25 +31,25 @@ and `partition-signoff`, and repeated every figure of C14: setup -5.0 ps
 on 2 input endpoints, hold met at every corner, no slew or capacitance
 miss. The drop (0.650%) and clock slew at TT (137.6 ps) still miss.
 
-The tile's last sign-off is run T38's (on C11's views), dirty: setup -92.2
-ps, 977 routed slew misses, and a drop of 4.97% on VDD and 6.52% on VSS
-once the partitions' own power was counted. Its successors carry fixes
-that no sign-off has judged yet: the partition's M6 supply pins as 2.7 um
-pieces and an M7 line of one net in every gap over the partitions (the
-estimate before routing, run I5, adds to 1.393% and 1.345%), M7 lines to
-the die edge, repair margins for slew, capacitance and hold from
+The tile's last sign-off before this pass's fixes was run T38's (on
+C11's views): setup -92.2 ps, 977 routed slew misses, and a drop of 4.97%
+(VDD) and 6.52% (VSS). Since then: the partition's M6 supply pins as 2.7
+um pieces and an M7 line of one net in every gap over the partitions, M7
+lines to the die edge, repair margins for slew, capacitance and hold from
 placement on, a hold repair of the shift paths, and, from df14d3d, the
-readout buffer's write logic in the west column beside its entries. That
-logic had stood in the store, 190 um away, and stalled the setup repair
-of runs T39 and T40 at -73.5 and -89 ps.
+readout buffer's write logic in the west column beside its entries.
 
 Run T41 is the first tile that `make signoff` built, from a clean clone
-on C15's routed views. Its tree stage reads -51.3 ps (T39: -73.5), its
-global route -81.7 ps with no overflow (T39: -152.5), and its route
-repair left -7.9 ps of setup and -5.6 ps of hold.
-Its detailed route stopped after seven passes with 3,166 violations, 3,085
-of them among the banks between x = 200 and 300 um (T38: 291), and the run
-was stopped at the session's end, before its ECO stage and sign-off.
+of c905d45 on C15's routed views, and resumed in the next session to its
+end. Its sign-off (FAIL, 21 checks pass) meets internal setup at SS
+(+0.5 ps; T38: -92.2 ps), misses output setup by 27.5 ps, hold by 8.1 ps
+(SS) and 5.9 ps (FF), and shift hold by 126.3 ps; the drop is 1.068%
+(VDD) and 1.016% (VSS) against the tile's 1.4% (T38: 4.97% and 6.52%),
+44 pins miss the slew limit (T38: 977), and 229 ports have no buffer.
+Its detailed route left 3,166 violations under banks 0 and 2, where the
+cells' signal pins stood densest, and these make its 255 DRC markers and
+127 LVS shorts. f1650fb pads the cells below the banks; run T42 on it is
+routing (`runs/tile_route_trial.rst`, sections 61 and 62).
 
 The figures below come from the runs named in their rows;
 `runs/README.rst` lists every run and its commit.
@@ -68,23 +68,23 @@ The figures below come from the runs named in their rows;
 | Partition DRC and LVS (sign-off) | pass | pass | sign-off of C14 and C15 |
 | Partition static IR drop | 0.6% of the supply | 0.650% (VDD) | sign-off of C14 and C15 |
 | Partition trunk layers, padding | M5 and M6; no violation | 178.9 um of trunk off M5 and M6; 0 | `make partition-rules` on C14 |
-| Tile setup and hold after the clock tree | 0 | -51.3 ps at SS, +3.0 ps (placement estimates; T37 on C11's views: -1.8 ps) | run T41 |
-| Tile global route overflow | none | 0, first route and after repair (T35: 830) | run T41 |
-| Tile setup and hold after the route repair | 0 | -7.9 ps at SS, -5.6 ps hold (global route parasitics) | run T41 |
-| Tile detailed route | no violation | 3,166 after seven passes (T38: 291; T35: 44,661 after one) | run T41 |
-| Tile setup and hold, routed | 0 | -92.2 ps at SS, -27.6 ps hold at FF | sign-off run of T38 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 695.3 ps, 178.7 ps at SS | `make clock-hierarchy` on T38 and C11 |
-| Flat timing across the hierarchy | 0 | setup -140.7 ps at SS (inside C11), hold -27.6 ps at FF; no unconstrained endpoint | `make flat-timing` on T38 and C11, at 430caec |
-| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T38 |
+| Tile setup and hold after the clock tree | 0 | -44.8 ps at SS, +4.6 ps (placement estimates; T37 on C11's views: -1.8 ps) | run T42 |
+| Tile global route overflow | none | 0, first route and after repair (T35: 830) | runs T41 and T42 |
+| Tile setup and hold after the route repair | 0 | -15.1 ps at SS, +1.9 ps hold; shift hold +15.0 ps after its repair (T41: -7.9 ps, -5.6 ps, -130.4 ps) | run T42 |
+| Tile detailed route | no violation | 3,166 after seven passes, all under banks 0 and 2 (T38: 291) | run T41 |
+| Tile setup and hold, routed | 0 | internal setup +0.5 ps, output setup -27.5 ps at SS; hold -8.1 ps at SS, -5.9 ps at FF; shift hold -126.3 ps at SS | sign-off run of T41 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 673.1 ps, 131.8 ps at SS | `make clock-hierarchy` on T41 and C15 |
+| Flat timing across the hierarchy | 0 | setup -28.6 ps at SS (readout outputs), hold -27.9 ps at SS, -13.9 ps at FF; no unconstrained endpoint | `make flat-timing` on T41 and C15 |
+| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T41 |
 | SLVT share | at most 25% | 11.2% partition, 9.7% tile synthesis | `count_cells.py` on C15 and T39 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
-| Static IR drop, levels added | 2% per rail | 5.650% (VDD), 7.090% (VSS): C11 0.676% and 0.574%, T38 4.974% and 6.516% | `make ir-sum` on T38 and C11 |
+| Static IR drop, levels added | 2% per rail | 1.718% (VDD), 1.528% (VSS): C15 0.650% and 0.512%, T41 1.068% and 1.016% | `make ir-sum` on T41 and C15, at 864a314 |
 | Static IR drop, levels added, before routing | 2% per rail | 1.393% (VDD), 1.345% (VSS): C15 0.449% and 0.460%, T39 0.944% and 0.886%, estimates at 0.2 activity | `make ir-estimate` on the trees of C15 and T39 (run I5) |
-| Static IR drop of the top | 1.4% of the supply | 4.97% (VDD), 6.52% (VSS), estimates (typical-only bank model), partitions at their own run's 79.0 mW (T35: 1.21% with the partitions at 0 W) | sign-off run of T38 |
-| Scan shift through every chain | every chain | 6 of 6 partition (routed C14), 33 of 33 tile (routed T38) | `make partition-scan`, `make scan-tile` |
+| Static IR drop of the top | 1.4% of the supply | 1.068% (VDD), 1.016% (VSS), estimates (typical-only bank model), partitions at their own run's 79.4 mW (T38: 4.97% and 6.52%) | sign-off run of T41 |
+| Scan shift through every chain | every chain | 6 of 6 partition (routed C15), 33 of 33 tile (routed T41) | `make partition-scan`, `make scan-tile` |
 | Sign-off, partition | SIGNOFF PASS | OPEN: 24 checks pass; ir, slack and clocks open | sign-off of C15 |
-| Sign-off, tile | SIGNOFF PASS | FAIL: 21 checks pass; ir fails; routing, drc (168 markers), lvs (38 shorts), slack, clocks, electrical and levels open | sign-off run of T38 |
+| Sign-off, tile | SIGNOFF PASS | FAIL: 21 checks pass; ir fails only on its stale pending row (since removed); routing, drc (255 markers), lvs (127 shorts), slack, clocks, electrical and levels open | sign-off run of T41 |
 
 The top is 2.9 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
