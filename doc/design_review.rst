@@ -101,9 +101,13 @@ that the top's power grid reaches the partitions' M6 pins only through
 tile's drop reached 4.97% on VDD and 6.52% on VSS. Run T39 puts an M7
 line of one net in every gap over the partitions and lists the partition's
 supply pins in 2.7 um pieces, and the estimate before routing then adds
-the levels to 1.393% and 1.345% (run I5); no sign-off has judged it yet.
+the levels to 1.393% and 1.345% (run I5); the sign-off of run T41 reads
+1.068% and 1.016% for the tile, and the levels add to 1.718% and 1.528%.
 Nor did it find that the minimum cut of the tile's regions put the readout
 buffer's write logic in the store, 190 um from the entries and clock gates
 that it drives, which stalled the setup repair of runs T39 and T40; from
-df14d3d that logic stands in the west column (run T41). The bench runs and
+df14d3d that logic stands in the west column (run T41). Nor did it find
+that the store's cells below banks 0 and 2 stood up to 242 signal pins to
+a bin of 4 by 2 um, where T41's detailed route left 3,108 of its 3,166
+violations; from f1650fb those cells are padded (run T42). The bench runs and
 their results are listed in the README with the commit that gave them.
