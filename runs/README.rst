@@ -143,6 +143,8 @@ T41  c905d45   tile       sign-off       -27.5     -0.94      -8.1 n/a      255 
 T42  f1650fb   tile       clock tree     -44.8     -1.79      +4.6 n/a      n/a    n/r
 T42  f1650fb   tile       global route   -98.7     -12.22     -13  0        n/a    n/r
 T42  f1650fb   tile       route repair   -15.1     -0.25      +1.9 0        n/a    n/r
+T42  f1650fb   tile       detail route   n/r       n/r        n/r  n/a      2,213  n/r
+T42  4d1f1f9   tile       sign-off       -51.8     -1.65      -10.6 n/a     207    7,383
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a

@@ -48,8 +48,12 @@ end. Its sign-off (FAIL, 21 checks pass) meets internal setup at SS
 44 pins miss the slew limit (T38: 977), and 229 ports have no buffer.
 Its detailed route left 3,166 violations under banks 0 and 2, where the
 cells' signal pins stood densest, and these make its 255 DRC markers and
-127 LVS shorts. f1650fb pads the cells below the banks; run T42 on it is
-routing (`runs/tile_route_trial.rst`, sections 61 and 62).
+127 LVS shorts. f1650fb pads the cells below the banks. Run T42 on it
+routed to 2,213 violations, still under the banks at the register block's
+read multiplexer, and its sign-off is OPEN with 22 checks passing: drop
+0.984% and 0.976%, 19 slew misses, output setup -51.8 ps, internal setup
+-23.9 ps, shift hold -127.7 ps, 207 DRC markers and 81 LVS shorts
+(`runs/tile_route_trial.rst`, sections 61 to 63).
 
 The figures below come from the runs named in their rows;
 `runs/README.rst` lists every run and its commit.
