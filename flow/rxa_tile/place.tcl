@@ -175,6 +175,35 @@ foreach region [$block getRegions] {
   }
   odb::dbRegion_destroy $region
 }
+
+# The rows below the banks are stretched down to the core edge before any
+# repair adds cells there (see south_spread.tcl).
+source $::env(BLOCK_DIR)/south_spread.tcl
+
+# Port buffers. The tile sets DONT_BUFFER_PORTS, since a buffer made before
+# global placement would belong to no region; with the regions gone, every
+# port but the clocks gets its buffer here. buffer_ports leaves out inputs
+# under case analysis (scan_en and test_mode in the functional constraints);
+# the clock tree stage buffers those two (clock_setup.tcl).
+buffer_ports -inputs -outputs
+set unbuffered {}
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$term getName] in {core_clk fab_clk}} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set logic 1
+    }
+  }
+  if {$logic || [llength [$net getITerms]] != 1} {
+    lappend unbuffered [$term getName]
+  }
+}
+utl::info FLW 1019 "Ports without a buffer of their own after buffer_ports: [llength $unbuffered] ([lrange $unbuffered 0 5])."
+
 estimate_parasitics -placement
 repair_design
 

@@ -54,15 +54,24 @@ repair_timing_helper -hold -max_passes $hold_passes
 # scan input. For the repair alone, the paths from the scan inputs get ten
 # cycles for setup, with their hold check kept at the launch edge; both
 # exceptions are taken off again below.
+#
+# test_mode stays at 0 for this repair. OpenSTA passes no rising edge
+# through a clock gate whose test enable is held at 1, and the register
+# that the scan inputs' budget refers to (the one nearest the mean arrival)
+# sits behind such a gate, so with test_mode at 1 the scan inputs had no
+# clock and no check: T42's repair saw -3.7 ps before and +15.0 ps after,
+# and sign-off then read -127.7 ps at u_core_reset_sync.stage1's scan input.
+# On T42's final database, that path reads no check with test_mode at 1
+# and -130.5 ps with it at 0. scan_en alone selects the shift paths.
 unset_path_exceptions -from [get_ports scan_in*]
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+set_case_analysis 1 [get_ports scan_en]
 set_multicycle_path -setup 10 -from [get_ports scan_in*]
 set_multicycle_path -hold 9 -from [get_ports scan_in*]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -verbose
 report_worst_slack -min
 unset_path_exceptions -from [get_ports scan_in*]
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
 
 $route_command -start_incremental

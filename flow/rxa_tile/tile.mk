@@ -93,7 +93,8 @@ TILE_FLOORPLAN_INPUTS = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/outline.tcl r
                           rxa_tile/regions.tcl rxa_tile/region_cut.py rxa_tile/pdn.tcl lib/reserve_tracks.tcl lib/scan_replace.tcl) \
                         $(TILE_VIEWS)/rxa_partition.lef $(TILE_VIEWS)/rxa_partition_slow.lib
 TILE_PLACE_INPUTS     = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/place.tcl rxa_tile/band_repeaters.tcl \
-                          rxa_tile/partition_repeaters.tcl rxa_tile/store_padding.tcl lib/padding.tcl)
+                          rxa_tile/partition_repeaters.tcl rxa_tile/store_padding.tcl rxa_tile/south_spread.tcl \
+                          lib/padding.tcl)
 TILE_CTS_INPUTS       = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/clock_setup.tcl rxa_tile/clock_repair.tcl \
                           sdc/rxa_tile_func.sdc) $(TILE_VIEWS)/rxa_partition_fast.lib
 TILE_GRT_INPUTS       = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/route_setup.tcl rxa_tile/route_repair.tcl \
