@@ -184,7 +184,10 @@ source $::env(BLOCK_DIR)/south_spread.tcl
 # global placement would belong to no region; with the regions gone, every
 # port but the clocks gets its buffer here. buffer_ports leaves out inputs
 # under case analysis (scan_en and test_mode in the functional constraints);
-# the clock tree stage buffers those two (clock_setup.tcl).
+# the clock tree stage buffers those two (clock_setup.tcl). The parasitics
+# are estimated again first, since the placer's timing-driven estimate no
+# longer matches the moved cells (EST-0104 in T43's first start).
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 set unbuffered {}
 foreach term [$block getBTerms] {
