@@ -81,24 +81,6 @@ proc delay_leaf {net pins name} {
     set source [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
   }
   lassign [$source getLocation] x y
-
-  # A leaf driver far from its registers would leave the whole leaf on a
-  # long wire of M2 and M3, so the buffer then goes to the registers'
-  # centre. In C15 one leaf of 11 registers hung 25 um from its driver and
-  # read 92 ps of clock slew at TT.
-  set xs {}
-  set ys {}
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] px py
-    lappend xs $px
-    lappend ys $py
-  }
-  set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-  set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  if {abs($cx - $x) + abs($cy - $y) > 10000} {
-    set x $cx
-    set y $cy
-  }
   insert_buffer -buffer_cell $cell -load_pins $pins \
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
     -buffer_name $name -net_name ${name}_net

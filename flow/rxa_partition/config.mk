@@ -93,12 +93,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # 447 ps, and the top's tree adds about 230 ps, against 600 ps in all.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # Clusters of up to 30 sinks within 60 um gave a register spread of 100 ps
-# at the slow corner, against 132 ps with the builder's own choice. Within
-# 30 um, leaves span at most 73 um instead of 94 and the tree stage of C15's
-# placement estimates 2 clock pins over 60 ps at TT instead of 11; the
-# routed leaves run on M2 and M3, where a long leaf missed that limit.
+# at the slow corner, against 132 ps with the builder's own choice.
 export CTS_CLUSTER_SIZE       = 30
-export CTS_CLUSTER_DIAMETER   = 30
+export CTS_CLUSTER_DIAMETER   = 60
 export CLOCK_TRUNK_LAYERS     = M5 M6
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_setup.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock_repair.tcl
