@@ -703,7 +703,14 @@ The RTL is frozen at commit c756b34, the RTL that the first full pass
 takes through both levels to GDS and sign-off (runs C11 and T32). A later
 change to any file under ``rtl/`` needs a reason from a sign-off or flow
 report, a design review finding or a failing test, and the run records
-name the reason and the commit that carries it. The first such change in
-view is a copy of the sequencer's update registers for each pair of field
-macro columns, which the longest routed paths of runs C10 and C11 call for
-and which synthesis keeps apart only inside a kept module.
+name the reason and the commit that carries it.
+
+The first such change adds a head register to the readout buffer, which
+holds the entry at the read pointer, so that out_data and out_last leave
+the tile from a register. Through the entry multiplexer they missed the
+output budget in the sign-off of run T42 (-51.8 ps at out_last, launched
+from the read pointer). The readout stream's cycle behaviour is
+unchanged. A copy of the sequencer's update registers for each pair of
+field macro columns, which the longest routed paths of runs C10 and C11
+call for and which synthesis keeps apart only inside a kept module, is
+still in view.

@@ -74,6 +74,10 @@ module rxa_stream_out
   logic [1:0]                write_pointer;
   logic [1:0]                read_pointer;
   logic [DEPTH-1:0][BEAT_W:0] fifo_entry;
+  logic [1:0]                next_pointer;
+  logic [BEAT_W:0]           same_word;
+  logic [BEAT_W:0]           next_word;
+  logic [BEAT_W:0]           head;
 
   // ==========================================================================
   // Command
@@ -291,8 +295,23 @@ module rxa_stream_out
     assign fifo_entry[e] = entry;
   end
 
+  // Head register
+  // The readout ports are driven from a copy of the entry at the read
+  // pointer, since through the entry multiplexer they missed their output
+  // budget. Both candidates are selected ahead of out_ready, which arrives
+  // late and only picks one of them.
+  assign next_pointer = read_pointer + 2'd1;
+  assign same_word    = (push && (write_pointer == read_pointer)) ? {push_last, push_data}
+                                                                  : fifo_entry[read_pointer];
+  assign next_word    = (push && (write_pointer == next_pointer)) ? {push_last, push_data}
+                                                                  : fifo_entry[next_pointer];
+
+  always_ff @(posedge clk) begin
+    head <= pop ? next_word : same_word;
+  end
+
   assign out_valid = (fifo_count != 3'd0);
-  assign out_data  = fifo_entry[read_pointer][BEAT_W-1:0];
-  assign out_last  = fifo_entry[read_pointer][BEAT_W];
+  assign out_data  = head[BEAT_W-1:0];
+  assign out_last  = head[BEAT_W];
 
 endmodule

@@ -150,8 +150,8 @@ proc feeds_store {seeds inst} {
 # domain, the reset synchronisers and the stream registers that face the
 # ports are seeded west, and the units that serve the partitions and banks
 # are seeded to the store. Ports count as west and every pin of a partition
-# or a bank as store. The output buffer's entries stay west with their read
-# multiplexer, because out_data has only 562 ps after its 375 ps budget.
+# or a bank as store. The output buffer's entries and head register stay
+# west with the multiplexer between them, next to the readout ports.
 # The readout's open flag is loaded from in_valid through the command
 # decoder, so it stays west too (placed at the store, it missed by 246 ps),
 # and so do the load stream's open flags and its beat register.
@@ -159,6 +159,7 @@ set west_units  {u_ahb_slave u_core_reset_sync u_fab_reset_sync}
 set store_units {u_exchange u_arbiter u_store u_run_control}
 set west_registers {
   u_stream_out.g_entry* u_stream_out.read_pointer* u_stream_out.fifo_count*
+  u_stream_out.head*
   u_stream_in.beat_data* u_stream_in.beat_last* u_stream_in.in_ready*
   u_stream_out.read_open* u_stream_in.packet_open* u_stream_in.replica_open*
   u_stream_in.beat$*
