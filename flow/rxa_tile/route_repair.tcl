@@ -70,6 +70,42 @@ set_multicycle_path -hold 9 -from [get_ports scan_in*]
 report_worst_slack -min
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes $hold_passes -verbose
 report_worst_slack -min
+
+# Shift endpoints left by the repair
+# In T43 the repair stopped at -11.5 ps on u_core_reset_sync.stage1's scan
+# input (RSZ-0064). Each scan input still under the margin, of a flop or
+# a partition, gets a delay buffer in front of its pin, as in the
+# partition's tree stage. Scan inputs carry no functional path, and the
+# shift paths have ten cycles for setup here.
+set shift_hold_cell BUFx2_ASAP7_75t_L
+set shift_buffers 0
+for {set round 1} {$round <= 8} {incr round} {
+  estimate_parasitics -global_routing
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max $::env(HOLD_SLACK_MARGIN) \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {![get_property $pin is_port]
+        && [regexp {/(SI|scan_in\[[0-9]+\])$} [get_full_name $pin]]} {
+      lappend ends $pin
+    }
+  }
+  if {![llength $ends]} {
+    break
+  }
+  foreach pin $ends {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name shift_hold_${round}_$shift_buffers
+    insert_buffer -buffer_cell $shift_hold_cell -load_pins $pin \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr shift_buffers
+  }
+}
+utl::info FLW 1020 "$shift_buffers delay buffers in front of shift endpoints under the margin."
+report_worst_slack -min
 unset_path_exceptions -from [get_ports scan_in*]
 set_case_analysis 0 [get_ports scan_en]
 set_false_path -from [get_ports scan_in*]
