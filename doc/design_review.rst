@@ -109,5 +109,13 @@ that it drives, which stalled the setup repair of runs T39 and T40; from
 df14d3d that logic stands in the west column (run T41). Nor did it find
 that the store's cells below banks 0 and 2 stood up to 242 signal pins to
 a bin of 4 by 2 um, where T41's detailed route left 3,108 of its 3,166
-violations; from f1650fb those cells are padded (run T42). The bench runs and
+violations; from f1650fb those cells are padded (run T42). Padding alone
+left T42's route with 2,213 violations under banks 1 and 2, where the
+register block's read multiplexer and run control's counters filled 67%
+of the rows while the rows along the core edge stood empty; from c36b8d8
+the rows below the banks are stretched down to the core edge (run T43).
+Nor did it find that the shift-mode hold repair, run with test_mode held
+at 1, never timed the scan inputs, whose budget refers to a register
+behind a clock gate that OpenSTA then leaves unclocked; from eb3de1e the
+repair holds test_mode at 0 (run T43). The bench runs and
 their results are listed in the README with the commit that gave them.

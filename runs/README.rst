@@ -145,6 +145,9 @@ T42  f1650fb   tile       global route   -98.7     -12.22     -13  0        n/a 
 T42  f1650fb   tile       route repair   -15.1     -0.25      +1.9 0        n/a    n/r
 T42  f1650fb   tile       detail route   n/r       n/r        n/r  n/a      2,213  n/r
 T42  4d1f1f9   tile       sign-off       -51.8     -1.65      -10.6 n/a     207    7,383
+T43  c36b8d8   tile       clock tree     -43.9     -1.38      +5.5 n/a      n/a    n/r
+T43  c36b8d8   tile       global route   -82.8     -11.20     -14  0        n/a    n/r
+T43  c36b8d8   tile       route repair   -17.3     -0.17      -1.7 0        n/a    n/r
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -241,6 +244,10 @@ df14d3d, in T40's work area on C15's routed views. T41 is ``make
 signoff`` from a clean clone (``runs/tile_route_trial.rst``, sections 58
 and 59); its route stage ran with c905d45's route repair, whose second
 global route gives the route repair row.
+
+T43 ran c36b8d8 from placement in a work area of its own
+(``build/flow_tile_n``) with T42's synthesis, floorplan and views, on 12
+threads (``runs/tile_route_trial.rst``, section 64).
 
 The C12 rows are three trials and the run itself, each built from
 synthesis on 8 threads from the commit named (Partition Floorplan and
