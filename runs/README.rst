@@ -148,6 +148,8 @@ T42  4d1f1f9   tile       sign-off       -51.8     -1.65      -10.6 n/a     207 
 T43  c36b8d8   tile       clock tree     -43.9     -1.38      +5.5 n/a      n/a    n/r
 T43  c36b8d8   tile       global route   -82.8     -11.20     -14  0        n/a    n/r
 T43  c36b8d8   tile       route repair   -17.3     -0.17      -1.7 0        n/a    n/r
+T43  c36b8d8   tile       detail route   n/r       n/r        n/r  n/a      16     n/r
+T43  c36b8d8   tile       sign-off       -5.7      -0.012     -21  n/a      0      7,425
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -247,7 +249,9 @@ global route gives the route repair row.
 
 T43 ran c36b8d8 from placement in a work area of its own
 (``build/flow_tile_n``) with T42's synthesis, floorplan and views, on 12
-threads (``runs/tile_route_trial.rst``, section 64).
+threads (``runs/tile_route_trial.rst``, section 64). Its ECO stage,
+sign-off and checks ran from a work area on the same commit whose build
+folder points at ``build/flow_tile_n``.
 
 The C12 rows are three trials and the run itself, each built from
 synthesis on 8 threads from the commit named (Partition Floorplan and

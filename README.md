@@ -18,11 +18,18 @@ unit in the rows north of the banks, the rest of the store's logic in the
 rows south of them, and each bank pair's own logic in its pair channel.
 The routed partition of run C14 is `runs/partition_routed.png`, and the
 routed tile of run T38, under its top power grid, `runs/tile_routed.png`.
+`runs/tile_routed_t43.png` is the placement of run T43's finished tile as
+the flow's final report drew it (`final_placement.webp.png` of its ECO
+stage, scaled to 1,600 pixels with ImageMagick's `convert`), with the rows
+below the banks reaching the core edge and the three spots where its
+detailed route left violations.
 
 ## Status
 
 First full pass under way, not signed off. The RTL is frozen at c756b34
-(specification, section 13).
+(specification, section 13). One change has followed, with its reason from
+a sign-off report: 598e33a puts a head register in front of the readout
+ports.
 
 The partition is routed clean to GDS and signed off OPEN with 24 checks
 passing. Run C15 rebuilt it from synthesis on a new machine from a clean
@@ -55,6 +62,18 @@ read multiplexer, and its sign-off is OPEN with 22 checks passing: drop
 -23.9 ps, shift hold -127.7 ps, 207 DRC markers and 81 LVS shorts
 (`runs/tile_route_trial.rst`, sections 61 to 63).
 
+Run T43 (c36b8d8, on T42's synthesis and C15's views) stretches the rows
+below the banks down to the core edge before any repair, buffers every
+port once the placement regions are gone, and times the scan inputs in
+the shift-mode hold repair. Its detailed route ended with 16 violations
+(T42: 2,213) in half the time. Its sign-off (FAIL, 22 checks pass)
+failed only on the drc check's pending row, since no DRC marker is judged
+any more; that row is removed, and every other miss is listed: setup
+-2.8 ps inside and -5.7 ps at two readout outputs, hold -20.5 ps at FF on
+93 endpoints, shift hold met, port skew met, 0 unbuffered ports, 22 slew
+misses, clock slew at TT 102.1 ps, drop 1.295% and 1.049%, 16 routing
+violations and 4 LVS shorts (section 64).
+
 The figures below come from the runs named in their rows;
 `runs/README.rst` lists every run and its commit.
 
@@ -72,23 +91,23 @@ The figures below come from the runs named in their rows;
 | Partition DRC and LVS (sign-off) | pass | pass | sign-off of C14 and C15 |
 | Partition static IR drop | 0.6% of the supply | 0.650% (VDD) | sign-off of C14 and C15 |
 | Partition trunk layers, padding | M5 and M6; no violation | 178.9 um of trunk off M5 and M6; 0 | `make partition-rules` on C14 |
-| Tile setup and hold after the clock tree | 0 | -44.8 ps at SS, +4.6 ps (placement estimates; T37 on C11's views: -1.8 ps) | run T42 |
-| Tile global route overflow | none | 0, first route and after repair (T35: 830) | runs T41 and T42 |
-| Tile setup and hold after the route repair | 0 | -15.1 ps at SS, +1.9 ps hold; shift hold +15.0 ps after its repair (T41: -7.9 ps, -5.6 ps, -130.4 ps) | run T42 |
-| Tile detailed route | no violation | 3,166 after seven passes, all under banks 0 and 2 (T38: 291) | run T41 |
-| Tile setup and hold, routed | 0 | internal setup +0.5 ps, output setup -27.5 ps at SS; hold -8.1 ps at SS, -5.9 ps at FF; shift hold -126.3 ps at SS | sign-off run of T41 |
-| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 673.1 ps, 131.8 ps at SS | `make clock-hierarchy` on T41 and C15 |
-| Flat timing across the hierarchy | 0 | setup -28.6 ps at SS (readout outputs), hold -27.9 ps at SS, -13.9 ps at FF; no unconstrained endpoint | `make flat-timing` on T41 and C15 |
-| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T41 |
+| Tile setup and hold after the clock tree | 0 | -43.9 ps at SS, +5.5 ps (placement estimates) | run T43 |
+| Tile global route overflow | none | 0, first route and after repair (T35: 830) | runs T41 to T43 |
+| Tile setup and hold after the route repair | 0 | -17.3 ps at SS, -1.7 ps hold; shift hold -11.5 ps after its repair, the first to time the scan inputs (T42: -15.1 ps, +1.9 ps) | run T43 |
+| Tile detailed route | no violation | 16 after seven passes, at three spots (T42: 2,213; T38: 291) | run T43 |
+| Tile setup and hold, routed | 0 | internal setup -2.8 ps, output setup -5.7 ps at SS; hold -20.5 ps at FF; shift hold +22.7 ps at SS | sign-off run of T43 |
+| Clock insertion and skew across the hierarchy | 600 ps, 100 ps | 686.6 ps, 164.0 ps at SS (T42: 659.9 ps, 124.9 ps) | `make clock-hierarchy` on T43 and C15 |
+| Flat timing across the hierarchy | 0 | setup -10.3 ps at SS, hold +11.0 ps at SS, -32.2 ps at FF; no unconstrained endpoint | `make flat-timing` on T43 and C15 |
+| Reserved M7 tracks | no tile wire | none | `make rules-m7` on T43 |
 | SLVT share | at most 25% | 11.2% partition, 9.7% tile synthesis | `count_cells.py` on C15 and T39 |
 | Partition starting utilisation | 52% | 52.0% | run P6 |
 | Top middle channel width | at most 12 um | 11.88 um | run T14 |
-| Static IR drop, levels added | 2% per rail | 1.718% (VDD), 1.528% (VSS): C15 0.650% and 0.512%, T41 1.068% and 1.016% | `make ir-sum` on T41 and C15, at 864a314 |
+| Static IR drop, levels added | 2% per rail | 1.945% (VDD), 1.561% (VSS): C15 0.650% and 0.512%, T43 1.295% and 1.049% | `make ir-sum` on T43 and C15 |
 | Static IR drop, levels added, before routing | 2% per rail | 1.393% (VDD), 1.345% (VSS): C15 0.449% and 0.460%, T39 0.944% and 0.886%, estimates at 0.2 activity | `make ir-estimate` on the trees of C15 and T39 (run I5) |
-| Static IR drop of the top | 1.4% of the supply | 1.068% (VDD), 1.016% (VSS), estimates (typical-only bank model), partitions at their own run's 79.4 mW (T38: 4.97% and 6.52%) | sign-off run of T41 |
-| Scan shift through every chain | every chain | 6 of 6 partition (routed C15), 33 of 33 tile (routed T41) | `make partition-scan`, `make scan-tile` |
+| Static IR drop of the top | 1.4% of the supply | 1.295% (VDD), 1.049% (VSS), estimates (typical-only bank model), partitions at their own run's 79.4 mW (T41: 1.068% and 1.016%) | sign-off run of T43 |
+| Scan shift through every chain | every chain | 6 of 6 partition (routed C15), 33 of 33 tile (routed T43) | `make partition-scan`, `make scan-tile` |
 | Sign-off, partition | SIGNOFF PASS | OPEN: 24 checks pass; ir, slack and clocks open | sign-off of C15 |
-| Sign-off, tile | SIGNOFF PASS | FAIL: 21 checks pass; ir fails only on its stale pending row (since removed); routing, drc (255 markers), lvs (127 shorts), slack, clocks, electrical and levels open | sign-off run of T41 |
+| Sign-off, tile | SIGNOFF PASS | FAIL: 22 checks pass; drc fails only on its stale pending row (since removed); routing (16), lvs (4 shorts), slack, clocks, electrical and levels open | sign-off run of T43 |
 
 The top is 2.9 times the plan's estimate of 14,000 cells, with `LANES` = 32,
 which the locked goal of 128 trials per cycle needs. Most of it is the
@@ -99,31 +118,24 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 
 ## Open
 
-- Run T41 was stopped at the session's end after its detailed route
-  (`runs/tile_route_trial.rst`, section 59), so no tile since T38 has a
-  sign-off, and `make signoff` has not reached its tile checks.
-- Shift-mode hold: T41's route repair left -130.4 ps at the core reset
-  synchroniser's scan input. 70778ba gives those paths the shift cycle
-  for setup during that repair, and bounds the hold repair to 40 passes;
-  neither has run.
-- Tile timing and electrical, last signed off in T38: setup -92.2 ps,
-  hold -27.6 ps at FF, 977 pins over the slew limit at SS. No repair that
-  resizes or buffers runs after the detailed route.
-- Tile power: T38 read 4.97% (VDD) and 6.52% (VSS). The grid changes of
-  T39 are judged only by the estimate before routing (run I5).
-- Tile routing: T41's detailed route left 3,166 violations after seven
-  passes, 3,085 of them among the banks (T38: 291, with 38 shorts in its
-  GDS and 139 DRC markers from M7 lines that ended on their V7 cuts,
-  which T39's grid removes).
-- Tile clocks: port skew 94.5 ps against 46.9 ps, clock slew at TT 135 ps,
-  and across the hierarchy a skew of 178.7 ps and insertion of 695.3 ps
-  (T38 on C11).
+- Tile sign-off of run T43 (`runs/tile_route_trial.rst`, section 64):
+  16 routing violations and 4 LVS shorts, which no stage after the
+  detailed route repairs; hold -20.5 ps at FF into partition 1, which no
+  stage after the route repair buffers; 22 slew misses; clock slew at TT
+  on M2 and M3 leaves. Each is listed in `signoff/pending`.
+- Readout output setup: 598e33a drives out_data and out_last from a head
+  register; no run has built it yet.
+- Shift-mode hold is met in T43's sign-off (+22.7 ps); aeaf305 adds delay
+  buffers for what its repair leaves, and has not run.
+- Clocks across the hierarchy: skew 164.0 ps and insertion 686.6 ps (T43
+  on C15), against 100 ps and 600 ps.
 - Partition: setup -5.0 ps on two inputs, drop 0.650% against 0.6%, clock
-  slew at TT up to 137.6 ps against 60 ps, and 178.9 um of clock trunk
-  off M5 and M6.
-- `make signoff` ran its partition steps twice from clean checkouts (C15,
-  T41), and built T41's tile through its detailed route; the tile's ECO
-  stage, sign-off and checks under it have not run end to end.
+  slew at TT up to 137.6 ps against 60 ps (leaves on M2 and M3), and
+  178.9 um of clock trunk off M5 and M6. Tighter leaf clusters were tried
+  on the tree stage and dropped (section 64 of the tile's route record).
+- `make signoff` ran both levels to their ends (T41, resumed once) but not
+  from a clean checkout in one go. At the present run times (partition
+  about 3 h, tile about 5 h) that needs a session of its own.
 - Three surviving mutants that no port can show are listed with their
   reasons in `doc/verification.rst`.
 - Copies of the sequencer's update registers for each pair of macro
