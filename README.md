@@ -167,9 +167,8 @@ requirement's 22,000 and 14,000. Both are listed in `signoff/pending`.
 | `make ir-estimate` | static IR drop of both levels before routing, an estimate |
 | `python3 tests/gen_cases.py` | regenerates the bench scripts in `tests/cases/` from the model |
 
-The test command is `make ci`, which `.ci/run` calls. It took 28 minutes on
-8 threads from a clean checkout of 5ba01e5, with a partition route running
-beside it.
+The test command is `make ci`, which `.ci/run` calls. It took 31 minutes on
+8 threads from a clean checkout of 3ae8b97.
 
 ## Tools
 
