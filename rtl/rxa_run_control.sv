@@ -217,30 +217,45 @@ module rxa_run_control
 
   // Fewest and most steps, in two registered levels. A step lasts at least
   // 64 cycles, so the two cycles of delay leave them at most one step behind.
+  // A run begins with every level at 0 and the stop length at 2, so that no
+  // level carries the previous run's counts into the new one.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < 2; j++) begin
-      if (part_steps[2 * j] < part_steps[2 * j + 1]) begin
-        pair_fewest[j] <= part_steps[2 * j];
-        pair_most[j]   <= part_steps[2 * j + 1];
-      end else begin
-        pair_fewest[j] <= part_steps[2 * j + 1];
-        pair_most[j]   <= part_steps[2 * j];
+    if (rst || run_begin) begin
+      pair_fewest  <= '0;
+      pair_most    <= '0;
+      fewest_steps <= '0;
+      most_steps   <= '0;
+      stop_steps   <= (STEP_W + 1)'(2);
+    end else begin
+      for (int j = 0; j < 2; j++) begin
+        if (part_steps[2 * j] < part_steps[2 * j + 1]) begin
+          pair_fewest[j] <= part_steps[2 * j];
+          pair_most[j]   <= part_steps[2 * j + 1];
+        end else begin
+          pair_fewest[j] <= part_steps[2 * j + 1];
+          pair_most[j]   <= part_steps[2 * j];
+        end
       end
+      fewest_steps <= (pair_fewest[0] < pair_fewest[1]) ? pair_fewest[0] : pair_fewest[1];
+      most_steps   <= (pair_most[0] > pair_most[1]) ? pair_most[0] : pair_most[1];
+      stop_steps   <= {1'b0, most_steps} + (STEP_W + 1)'(2);
     end
-    fewest_steps <= (pair_fewest[0] < pair_fewest[1]) ? pair_fewest[0] : pair_fewest[1];
-    most_steps   <= (pair_most[0] > pair_most[1]) ? pair_most[0] : pair_most[1];
-    stop_steps   <= {1'b0, most_steps} + (STEP_W + 1)'(2);
   end
 
   assign completed_steps = most_steps;
 
   // Effective run length. A stop takes the delayed most steps, so every
-  // partition can still reach the new length.
+  // partition can still reach the new length. A stop in the cycle that
+  // begins a run takes that run's first length, min(STEPS, 2).
   always_ff @(posedge clk) begin
     if (rst) begin
       effective_steps <= '0;
     end else if (run_begin) begin
-      effective_steps <= steps;
+      if (stop_q && (steps > STEP_W'(2))) begin
+        effective_steps <= STEP_W'(2);
+      end else begin
+        effective_steps <= steps;
+      end
     end else if (stop_q && running && (stop_steps < {1'b0, effective_steps})) begin
       effective_steps <= stop_steps[STEP_W-1:0];
     end
