@@ -234,7 +234,7 @@ partition-scan: partition-eco
 # threads) is made while the partition's checks run. The target fails when
 # any step failed; the tile's layout log is build/signoff/tile_layout.log.
 SIGNOFF_PARTITION_STEPS = partition-signoff partition-rules partition-scan
-SIGNOFF_TILE_STEPS      = tile-signoff tile-scan flat-timing clock-hierarchy ir-sum rules-m7
+SIGNOFF_TILE_STEPS      = tile-signoff tile-scan flat-timing clock-hierarchy ir-sum tile-rules
 SIGNOFF_MAKE            = $(MAKE) --no-print-directory PARTITION_ROUTED_VIEWS=$(PART_VIEWS)
 
 signoff:

@@ -221,8 +221,11 @@ levels in the same sessions, with the macro clock pins listed apart, and
 holds skew to 100 ps and insertion delay to 600 ps at each corner.
 ``make ir-sum`` adds the worst static drops of VDD and VSS from each level's
 sign-off report and holds the partition to 0.6% of the supply, the top to
-1.4% and the sum to 2%. ``make rules-m7`` fails on any wire, via or pin of a
-signal or clock net on a reserved M7 track of the routed tile. A missing
+1.4% and the sum to 2%. ``make tile-rules`` fails on any wire, via or pin
+of a signal or clock net on a reserved M7 track of the routed tile, on a
+cell with five or more signal pins that has less than one site beside it,
+and on a ``core_clk`` trunk wire off M6 and M7 beyond 1 um of its pins. A
+component whose master no LEF names stops the check. A missing
 input or a report that cannot be read fails every script, and
 ``make hier-selftest`` shows each one failing on its bad cases. The toy
 netlists, SPEF and layouts of those cases are written at test time by

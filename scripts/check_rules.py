@@ -186,7 +186,9 @@ def check_padding(design, masters, site):
     units = design["units"]
     for name, component in design["components"].items():
         master = masters.get(component["master"])
-        if component["location"] is None or master is None or FILL_CELL.match(component["master"]):
+        if master is None:
+            raise ValueError(f"{name}: no LEF master {component['master']}")
+        if component["location"] is None or FILL_CELL.match(component["master"]):
             continue
         if not master["class"].startswith("CORE"):
             continue

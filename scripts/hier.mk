@@ -1,5 +1,5 @@
 # ============================================================================
-# hier.mk : flat timing, clock, IR drop and reserved track checks
+# hier.mk : flat timing, clock, IR drop and layout rule checks
 # ============================================================================
 # Included by the Makefile, or run alone as 'make -f scripts/hier.mk'.
 
@@ -13,7 +13,7 @@ HIER_BUILD   ?= $(HIER_PROJECT)/build/hier
 HIER_OUT     ?= $(HIER_BUILD)
 HIER_CASES    = $(HIER_PROJECT)/tests/cases
 
-.PHONY: flat-timing clock-hierarchy ir-sum ir-estimate rules-m7 hier-selftest
+.PHONY: flat-timing clock-hierarchy ir-sum ir-estimate tile-rules hier-selftest
 
 # ----------------------------------------------------------------------------
 # Sign-off runs of both levels
@@ -57,6 +57,9 @@ HIER_LIBERTY_slow ?= $(call hier_liberty,SS)
 HIER_LIBERTY_fast ?= $(call hier_liberty,FF)
 
 HIER_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HIER_CELL_LEFS = $(HIER_LEFS) $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+HIER_PART_LEF ?= $(HIER_PROJECT)/build/flow_part/views/rxa_partition.lef
+HIER_TILE_LEFS = $(HIER_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(HIER_PART_LEF)
 HIER_KIT_TRACKS = $(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 
 # ----------------------------------------------------------------------------
@@ -169,12 +172,13 @@ ir-estimate:
 	    exit failed }' $(IR_BUILD)/rxa_partition/result.txt $(IR_BUILD)/rxa_tile/result.txt
 
 # ----------------------------------------------------------------------------
-# Reserved M7 tracks
+# Padding, clock trunks and reserved M7 tracks
 # ----------------------------------------------------------------------------
-rules-m7:
+tile-rules:
 	mkdir -p $(HIER_OUT)
-	$(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py $(HIER_TILE_DEF) --lef $(HIER_LEFS) --checks reserved \
-	  --reserved-layer M7 --reserved-period 4 --kit-tracks $(HIER_KIT_TRACKS) --json $(HIER_OUT)/rules_m7.json
+	$(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py $(HIER_TILE_DEF) --lef $(HIER_TILE_LEFS) \
+	  --checks padding trunks reserved --clock core_clk --layers M6 M7 \
+	  --reserved-layer M7 --reserved-period 4 --kit-tracks $(HIER_KIT_TRACKS) --json $(HIER_OUT)/tile_rules.json
 
 # ----------------------------------------------------------------------------
 # Self-test on the cases
@@ -207,6 +211,8 @@ HIER_IR = $(PYTHON) $(HIER_PROJECT)/scripts/ir_sum.py --level rxa_partition $(HI
             --total-pct 2.0 --level rxa_tile
 HIER_M7 = $(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py --lef $(HIER_LEFS) --checks reserved \
             --kit-tracks $(HIER_KIT_TRACKS)
+HIER_CELLS = $(PYTHON) $(HIER_PROJECT)/scripts/check_rules.py --lef $(HIER_CELL_LEFS) --checks padding trunks \
+               --layers M6 M7 --clock core_clk
 
 hier-selftest:
 	mkdir -p $(HIER_TEST)
@@ -239,5 +245,9 @@ hier-selftest:
 	$(call hier_case,m7_reserved,$(HIER_M7) $(HIER_INPUTS)/hier_m7_reserved.def,fail,4 shapes on reserved tracks); \
 	$(call hier_case,m7_supply,$(HIER_M7) $(HIER_INPUTS)/hier_m7_supply.def,fail,2 shapes on reserved tracks); \
 	$(call hier_case,m7_unrouted,$(HIER_M7) $(HIER_INPUTS)/hier_m7_placed.def,fail,the layout is not routed); \
+	$(call hier_case,cells_good,$(HIER_CELLS) $(HIER_INPUTS)/hier_cells_good.def,pass,RULES PASS); \
+	$(call hier_case,cells_padding,$(HIER_CELLS) $(HIER_INPUTS)/hier_cells_padding.def,fail,1 violations); \
+	$(call hier_case,cells_trunk,$(HIER_CELLS) $(HIER_INPUTS)/hier_cells_trunk.def,fail,1 trunk wires off their layers); \
+	$(call hier_case,cells_master,$(HIER_CELLS) $(HIER_INPUTS)/hier_cells_master.def,fail,no LEF master); \
 	echo "$$passes passed, $$failures failed"; \
 	exit $$failures
