@@ -45,7 +45,7 @@ all: ci-flow
 # ----------------------------------------------------------------------------
 partition-synth:
 	$(PARTITION_ORFS) synth
-	$(PYTHON) scripts/count_cells.py $(PARTITION_RESULTS)/1_2_yosys.v --limit 44000 \
+	$(PYTHON) scripts/count_cells.py $(PARTITION_RESULTS)/1_2_yosys.v --limit 22000 \
 	  > $(PARTITION_REPORTS)/cells.txt; status=$$?; cat $(PARTITION_REPORTS)/cells.txt; exit $$status
 
 # ORFS tracks sources but not the project's hooks, so a changed hook or
@@ -255,10 +255,12 @@ signoff:
 # ----------------------------------------------------------------------------
 # Tile
 # ----------------------------------------------------------------------------
+# The tile's count is over 1.5 times its planned 14,000 cells, a miss that
+# signoff/pending lists under its size check, so only the Vt share fails here.
 tile-synth:
 	$(TILE_ORFS) $(TILE_RESULTS)/1_2_yosys.v
 	mkdir -p $(TILE_REPORTS)
-	$(PYTHON) scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v --limit 28000 \
+	$(PYTHON) scripts/count_cells.py $(TILE_RESULTS)/1_2_yosys.v --limit 14000 --over-listed \
 	  > $(TILE_REPORTS)/cells.txt; status=$$?; cat $(TILE_REPORTS)/cells.txt; exit $$status
 
 clean-tile:

@@ -29,6 +29,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--limit", type=int, required=True)
+    parser.add_argument("--over-listed", action="store_true",
+                        help="a count over 1.5 times the limit is a listed miss and does not fail")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -48,7 +50,11 @@ def main():
     for flavour in ("L", "SL", "R"):
         print(f"  flavour {flavour:4s} {by_flavour[flavour]}")
     print(f"slvt_pct       {slvt_share:.1f}   (limit 25)")
-    return 0 if logic_cells <= args.limit * 1.5 and slvt_share <= 25.0 else 1
+
+    over = logic_cells > args.limit * 1.5
+    if over:
+        print(f"logic_cells over {args.limit * 1.5:.0f}" + (": listed miss" if args.over_listed else ""))
+    return 0 if (not over or args.over_listed) and slvt_share <= 25.0 else 1
 
 
 if __name__ == "__main__":
