@@ -37,8 +37,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# core_rst_n is asynchronous and reaches only its domain's synchroniser,
-# which one core period bounds.
+# core_rst_n is asynchronous. It clears the core domain's reset
+# synchroniser and is sampled as the AHB slave's core-ready level by a
+# two-flop synchroniser on fab_clk. One core period bounds both paths.
 set_max_delay 937 -ignore_clock_latency -from [get_ports core_rst_n]
 # An asynchronous reset input has no hold requirement.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -53,8 +53,9 @@ set_case_analysis 1 [get_ports test_mode]
 
 # The tester holds both resets inactive through the shift, so each is a
 # constant here. Timed as data, core_rst_n met no hold at the first stage
-# of its synchroniser (-138.5 ps at SS in T35), which the functional mode
-# excepts as an asynchronous input.
+# of a synchroniser (-138.5 ps at SS in T35). It feeds the core reset
+# synchroniser and the core-ready synchroniser on fab_clk, and the
+# functional mode excepts it as an asynchronous input to both.
 set_case_analysis 1 [get_ports core_rst_n]
 set_case_analysis 1 [get_ports fab_rst_n]
 
