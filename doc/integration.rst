@@ -6,10 +6,31 @@ MAREEBA-RXA Integration Notes
 ========================
 
 The tile is one of 32 identical strips in the accelerator. Its north and
-south edges abut sibling tiles and carry no signal pins. Every signal port is
-on the west edge, facing the chip's DMA spine, in the order of the interface
-document's port table from north to south. The tile routes its own signals on
-M1 to M7. M8 and M9 carry power only.
+south edges abut sibling tiles and carry no signal pins. The tile routes its
+own signals on M1 to M7. M8 and M9 carry power only.
+
+Every signal port is on the west edge, facing the chip's DMA spine, in the
+three bands listed below from north to south. Within a band the ports stand
+in the order given, each bus with bit 0 to the north, and neighbouring pins
+alternate between M4 and M6.
+
+====== ============================== =============================================
+Band   Place                          Ports
+====== ============================== =============================================
+north  from the north end of the      ``fab_clk``, ``fab_rst_n``, ``fab_hsel``,
+       edge down to the stream band,  ``fab_haddr``, ``fab_htrans``, ``fab_hwrite``,
+       evenly spaced                  ``fab_hsize``, ``fab_hburst``, ``fab_hprot``,
+                                      ``fab_hwdata``, ``fab_hready``,
+                                      ``fab_hreadyout``, ``fab_hrdata``,
+                                      ``fab_hresp``, ``fab_irq``, ``core_clk``,
+                                      ``core_rst_n``
+stream centred on the middle channel, ``in_valid``, ``in_ready``, ``in_data``,
+       0.192 um apart                 ``in_last``, ``out_valid``, ``out_ready``,
+                                      ``out_data``, ``out_last``
+south  from the stream band down to   ``scan_en``, ``test_mode``, ``scan_in``,
+       the south end of the edge,     ``scan_out``
+       evenly spaced
+====== ============================== =============================================
 
 Every fourth M7 track over the whole tile is reserved for the chip's own
 routing over the tile. The tile draws no wire on a reserved track. The first
@@ -25,8 +46,15 @@ AHB-Lite clock and may have any phase or frequency relation to ``core_clk``,
 up to 400 MHz.
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each must
-be held low for at least 8 cycles of ``fab_clk`` (20 ns), with both clocks
-running, because the tile's flip-flops are reset synchronously.
+be held low for at least 8 cycles of ``fab_clk`` and 8 cycles of
+``core_clk``, with both clocks running, because the tile's flip-flops are
+reset synchronously.
+
+If ``core_clk`` runs at less than twice the frequency of ``fab_clk``, the
+first AHB access after a core reset must begin at least 3 ``core_clk``
+cycles after ``core_rst_n`` rises. An earlier access can raise its request
+before the core side of the register crossing leaves reset, and it is then
+never answered (``fab_hreadyout`` stays low until the next reset).
 
 The partners of the load and readout streams must share ``core_rst_n`` with
 the tile. A core reset ends both ends of each stream at once, and the first
@@ -55,9 +83,9 @@ The chip must place its power bumps over the tile as listed below. Each rail
 has a rectangular array, and the VSS array is shifted by half a pitch in x
 and y against the VDD array, so the nearest VDD and VSS bumps are 28.3 um
 apart. The y pitch is a quarter of the tile's height, so the arrays of
-sibling tiles continue without a break. Every VDD pad lies over two of the
-tile's VDD M9 straps and every VSS pad over one VSS strap, and the feed
-points sit on those straps every 2 um under each pad.
+sibling tiles continue without a break. Every pad lies over three of the
+tile's M9 straps of its net, and the feed points sit on those straps every
+2 um under each pad.
 
 ========================== ==================== ====================
 Item                       VDD                  VSS
@@ -66,19 +94,13 @@ Pitch, x by y              43.2 x 36.585 um     43.2 x 36.585 um
 Pad size                   16 x 16 um           16 x 16 um
 First pad centre (x, y)    10.8, 9.146 um       32.4, 27.439 um
 Pads over the tile         52 (13 x 4)          52 (13 x 4)
-Feed points                832                  416
+Feed points                1,248                1,248
 ========================== ==================== ====================
 
-The tile draws about 4.2 W/mm2 (section 12.1 of the specification gives
-2.1 W/mm2 for the macros alone). At 1.6 W/mm2, a 50 um array for each rail
-with 16 um pads gave 1.3% in the top grid of a comparable ASAP7 mesh. The
-drop grows with the power density and with the area that each bump serves,
-so this array, the densest that keeps 12 um between pads on the 10.8 um
-strap pitch, was expected near 2.2%. The estimate before routing (run I1)
-gave 3.1% on VDD and 2.2% on VSS in the top grid, with the worst point
-below M8 among the store's logic rather than between bumps. The bump sites
-are therefore kept, and the top's share is open until that part of its grid
-is reinforced.
+With these bumps the sign-off of run T43 reads a drop of 1.295% on VDD and
+1.049% on VSS in the top's grid, against its 1.4%. The figures are
+estimates, because they rest on the typical-only model of the coupling
+banks (SRAM).
 
 5. Views
 ========

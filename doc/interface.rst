@@ -70,10 +70,11 @@ unaligned addresses and unmapped addresses complete with an ERROR response
 and no effect. IDLE and BUSY transfers get a zero-wait OKAY response.
 
 An access to a core-domain register is held with ``fab_hreadyout`` low while
-it crosses to the core and back, which takes 4 to 10 fabric cycles. Accesses
-to the interrupt registers complete without wait states. While the core is in
-reset, every access to a core-domain register completes with an ERROR
-response and no effect.
+it crosses to the core and back, which takes 4 to 10 fabric cycles with
+``core_clk`` at its rated 937 ps and longer with a slower ``core_clk``.
+Accesses to the interrupt registers complete without wait states. While the
+core is in reset, every access to a core-domain register completes with an
+ERROR response and no effect.
 
 3.2 Register map
 ----------------
@@ -82,7 +83,8 @@ The registers are listed below. RW registers read back what was written.
 Config registers (marked C) accept writes only while no run is active or
 pending (``STATUS.RUNNING`` and ``STATUS.START_PENDING`` low). A write to a C
 register during a run completes with an ERROR response and no effect. Writes
-to RO registers are ignored with an OKAY response.
+to RO registers are ignored with an OKAY response. Bits outside the fields
+read as zero, and writes to them are ignored.
 
 ======= ================= ==== ====== ===========================================
 Offset  Name              Type Reset  Fields
@@ -155,27 +157,31 @@ Opcode Name             Beats   Header fields and payload
 0x04   READ_ROW         1       header bits 7:0 row k
 ====== ================ ======= =================================================
 
-Replica q lives in partition q div 8 as its local replica q mod 8. Writing a
-replica's state clears its pending flip.
+Header bits not named are ignored. Replica q lives in partition q div 8 as
+its local replica q mod 8. Writing a replica's state clears its pending flip.
 
 A packet ends at the beat that carries ``in_last``. If that beat comes before
 the packet's length, the packet ends there and the beats already taken stay
 written. Beats after the packet's length up to ``in_last`` are taken and
-dropped. A packet with an unknown opcode is taken and dropped up to
-``in_last``. Each of these sets ``STATUS.PACKET_ERROR``.
+dropped. The extra beats of a read command are taken after its ``out_last``.
+A packet with an unknown opcode is taken and dropped up to ``in_last``. Each
+of these sets ``STATUS.PACKET_ERROR``.
 
 4.2 Output packets
 ------------------
 
 A read command is answered by one output packet, with ``out_last`` on its
-last beat. The output packets are listed below.
+last beat. The first beat of a reply is offered at most 48 core cycles after
+its command beat is taken. The output packets are listed below.
 
 ====== ================ ======= =================================================
 Opcode Name             Beats   Header fields and payload
 ====== ================ ======= =================================================
 0x03   REPLICA_DATA     33      header bits 127:120 0x03, bits 4:0 replica q,
                                 bits 39:16 energy, bits 71:48 step count, bits
-                                93:80 temperature, bits 100:96 position; beats
+                                93:80 temperature at which the replica last ran
+                                (0 before its first run after a core reset),
+                                bits 100:96 position in the current map; beats
                                 as in WRITE_REPLICA
 0x04   ROW_DATA         9       header bits 127:120 0x04, bits 7:0 row k; beats
                                 as in WRITE_ROW
@@ -222,16 +228,23 @@ START while a run is active                  ignored
 STOP while a start is pending                the start is cancelled
 write to a replica that a read is returning  cannot meet: no input beat is taken
                                              while a read is open
-core reset during an AHB access              ERROR response, access performed
-                                             once or not at all
+core reset during an AHB access              ERROR response, or OKAY if the core
+                                             completed the access before the reset
+                                             reached it; performed once or not at
+                                             all
 core reset during a stream packet            both ends of the stream reset; the
                                              packet is lost and its writes so far
                                              stay
-core reset during a run                      run aborted, state cleared
+core reset during a run                      run aborted; spins, fields and
+                                             coupling rows kept, the rest of the
+                                             replica state cleared (specification,
+                                             section 9.2)
 fabric reset during an AHB access            access performed once or not at
                                              all; no response to the reset master
 fabric reset during a run                    run continues, interrupt cleared
-first AHB access after a core reset          performed normally
+first AHB access after a core reset          performed normally if it begins as
+                                             *MAREEBA-RXA Integration Notes*,
+                                             section 2, requires
 first AHB access after a fabric reset        performed normally, after the
                                              previous acknowledge has fallen
 first stream beat after a core reset         taken as a header

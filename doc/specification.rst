@@ -271,7 +271,8 @@ tagged with the parity of k. The exchange unit keeps two energy snapshots for
 each replica, selected by that parity. Once all 32 energies of event k are in,
 it evaluates one pair per cycle, updates the map and then sends every replica
 its temperature, T of its position, eight replicas per partition in eight
-cycles.
+cycles. ``SWAPS`` and ``POSMAP`` change pair by pair while an event is
+evaluated.
 
 A partition keeps two pending temperature sets, one for each event parity.
 The temperatures of event k apply from step kM + 2. When a partition's
@@ -376,8 +377,9 @@ A run starts when ``CONTROL.START`` is written and neither stream is inside a
 packet and no readout is open. Until then the start is pending
 (``STATUS.START_PENDING``), and no new input packet is accepted. The run first
 sends the temperatures (section 5.3), then starts frame 1 in every partition.
-It ends when every partition has finished its apply-only frame, and
-``STATUS.DONE`` and the interrupt status are then set.
+Frame 1 begins at most 48 core cycles after the run starts. The run ends when
+every partition has finished its apply-only frame, and ``STATUS.DONE`` and
+the interrupt status are then set.
 
 The configuration registers (``STEPS``, ``INTERVAL``, seeds, stamp steps,
 ladder and position map) can be written only while no run is active or
@@ -401,7 +403,8 @@ since each step of the 32 replicas is 8192 trials, and the stall rate of a
 run is ``STALL_CYCLES`` / (4 ``RUN_CYCLES``). For a run without exchange and
 without a stop, ``RUN_CYCLES`` is 64 (N + 1) + 7 plus the stall cycles of the
 partition that finishes last, the 7 being 3 cycles before slot 0 reaches the
-U stage and 4 after the last slot leaves it.
+U stage and 4 after the last slot leaves it. Without stalls, the stamp of
+step a (a >= 1) reads 64a + 9.
 
 8.3 Load and readout
 --------------------
@@ -409,10 +412,10 @@ U stage and 4 after the last slot leaves it.
 The input stream carries packets that write a coupling row, write a replica's
 state, or read either back. The output stream returns read data. Input
 packets are accepted only while no run is active or pending. A read is open
-from the acceptance of its command until its last output beat is taken, and
-while a read is open no input beat is accepted. A start therefore never comes
-between a read command and its data, and the data read is the state before
-the start.
+from the acceptance of its command beat until its last output beat is taken,
+and while a read is open no input beat is accepted. A start therefore never
+comes between a read command and its data, and the data read is the state
+before the start.
 
 9. Clocks, resets and modes
 ===========================
@@ -442,16 +445,20 @@ clock and 75 ps on the fabric clock, and hold uncertainty is 8 ps on both.
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous active-low inputs, each
 synchronised in its own domain by two flip-flops. Every flip-flop has a
 synchronous reset, because no scan flip-flop of the kit has an asynchronous
-one. Each reset must be held low for at least 8 cycles of ``fab_clk``
-(20 ns). The clock gate wrapper ``rxa_clock_gate`` ORs its domain's
-synchronised reset into the enable, so every gated flip-flop is clocked while
-its reset is asserted.
+one. Each reset must be held low for at least 8 cycles of ``fab_clk`` and 8
+cycles of ``core_clk``. The clock gate wrapper ``rxa_clock_gate`` ORs its
+domain's synchronised reset into the enable, so every gated flip-flop is
+clocked while its reset is asserted.
 
-A core reset alone clears the datapath, streams, registers, position map (to
-the identity) and run state, and aborts a run. While it lasts, ``in_ready``
-and ``out_valid`` are low, and every AHB transfer completes with an ERROR
-response and no effect. The stream partners share ``core_rst_n``, so a core
-reset ends both ends of each stream at once.
+A core reset alone clears the pipelines, streams, registers, position map (to
+the identity) and run state, and aborts a run. It clears the energies, step
+counts, temperatures and pending flips of all replicas. It leaves the spins,
+fields and coupling rows as they are, so after a reset that aborts a run the
+host loads every replica again. ``in_ready`` and ``out_valid`` are low from
+the fourth rising edge of ``core_clk`` after ``core_rst_n`` falls until the
+reset ends. AHB accesses meet the reset as section 9.3 describes. The stream
+partners share ``core_rst_n``, so a core reset ends both ends of each stream
+at once.
 
 A fabric reset alone clears the AHB slave and the interrupt registers. A run
 in progress continues, and its end sets the interrupt status as usual once
@@ -468,11 +475,11 @@ the whole access or none of it.
 
 After a core reset the core domain performs no access until it has seen the
 request level low. The fabric domain sees the core reset through its own
-synchroniser, ends the access in flight with an ERROR response and drops the
-request. An access in flight during a core reset is therefore never
-performed twice. After a fabric reset the fabric domain starts a new access
-only once the acknowledge level is low, so an access acknowledged during the
-reset is not repeated.
+synchroniser, ends an access still waiting for its acknowledge with an ERROR
+response and drops the request. An access in flight during a core reset is
+therefore never performed twice. After a fabric reset the fabric domain
+starts a new access only once the acknowledge level is low, so an access
+acknowledged during the reset is not repeated.
 
 9.4 Modes
 ---------
@@ -710,7 +717,16 @@ holds the entry at the read pointer, so that out_data and out_last leave
 the tile from a register. Through the entry multiplexer they missed the
 output budget in the sign-off of run T42 (-51.8 ps at out_last, launched
 from the read pointer). The readout stream's cycle behaviour is
-unchanged. A copy of the sequencer's update registers for each pair of
+unchanged.
+
+The second change mends the run control's stop length at the start of a
+run, after a testbench case showed that a STOP meeting a pending start as
+it became a run was lost or took the previous run's step count plus 2
+(section 4.5 allows a cancel or min(N, 2) steps). A run now begins with
+the fewest and most step registers at 0 and the stop length at 2, and a
+STOP in the cycle that begins the run gives min(N, 2) steps.
+
+A copy of the sequencer's update registers for each pair of
 field macro columns, which the longest routed paths of runs C10 and C11
 call for and which synthesis keeps apart only inside a kept module, is
 still in view.
