@@ -40,7 +40,11 @@ onestep       one-step runs with readout, reload and a second run; an empty
 start         start in mid-load, in mid-readout, and in the cycles between a
               read command and its first output beat
 stop          stop during a run, checked against the effective length read
-              back
+              back; STOP, and START with STOP in one write, against a start
+              pending on an open WRITE_REPLICA or READ_ROW, at every core
+              cycle from 8 before to 8 after the beat that ends the pending
+              state, each giving a cancel, 2 steps or (with START) a full
+              run; START from idle with STOP in the next access
 errors        AHB size, alignment and mapping errors, configuration writes
               during a run, unknown opcodes, short and long packets
 reset_core    core reset in mid-packet on each stream and in mid-run with

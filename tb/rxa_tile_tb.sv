@@ -45,6 +45,8 @@ module rxa_tile_tb;
   localparam logic [7:0] OP_STALL_CHECK  = 8'h65;
   localparam logic [7:0] OP_RACE_CAL     = 8'h70;
   localparam logic [7:0] OP_RACE_START   = 8'h71;
+  localparam logic [7:0] OP_PLACE_CAL    = 8'h72;
+  localparam logic [7:0] OP_PLACE        = 8'h73;
 
   // AHB flags: bits 2:0 HSIZE, bits 4:3 HTRANS, bit 5 ERROR expected,
   // bit 6 read loads the selector, bit 7 zero wait states required
@@ -269,6 +271,7 @@ module rxa_tile_tb;
   int           sink_ready_pct = 100;
   bit           sink_take_mode = 1'b0;
   int           sink_take_left = 0;
+  longint       sink_not_before = 0;
 
   initial begin
     forever begin
@@ -276,7 +279,7 @@ module rxa_tile_tb;
       if (!core_rst_n) begin
         out_ready = 1'b0;
       end else if (sink_take_mode) begin
-        out_ready = (sink_take_left > 0);
+        out_ready = (sink_take_left > 0) && (sink_not_before <= core_cycle + 1);
       end else begin
         out_ready = ($urandom_range(99) < sink_ready_pct);
       end
@@ -293,11 +296,16 @@ module rxa_tile_tb;
   longint in_ready_high_total = 0;
   longint read_command_cycle = 0;
   longint out_valid_cycle = 0;
+  longint in_last_cycle = 0;
+  longint out_last_cycle = 0;
 
   always @(posedge core_clk) begin
     if (in_valid && in_ready) begin
       source_queue.pop_front();
       source_taken = 1'b1;
+      if (in_last) begin
+        in_last_cycle = core_cycle + 1;
+      end
       if (expect_header && in_last && (in_data[127:120] == 8'h03 || in_data[127:120] == 8'h04)) begin
         read_open <= 1'b1;
         read_command_cycle = core_cycle + 1;
@@ -316,6 +324,7 @@ module rxa_tile_tb;
       end
       if (out_last) begin
         read_open <= 1'b0;
+        out_last_cycle = core_cycle + 1;
       end
     end
 
@@ -732,6 +741,125 @@ module rxa_tile_tb;
   endtask
 
   // ==========================================================================
+  // Placed control writes
+  // ==========================================================================
+  longint  place_latency = -1;
+  realtime core_rise_time = 0.0;
+
+  always @(posedge core_clk) core_rise_time = $realtime;
+
+  // The address phase is issued only where the next fabric rising edge falls
+  // 10 to 60% of a core period after a core rising edge, so every placed
+  // write crosses to the core in the same number of core cycles. Waiting four
+  // fabric cycles first lets the previous access's acknowledge fall, which
+  // would otherwise hold the request back by a fabric cycle.
+  task automatic place_address_phase(output longint address_cycle);
+    realtime lag;
+
+    ahb_drive_now = 1'b0;
+    repeat (4) @(negedge fab_clk);
+    forever begin
+      lag = $realtime + FAB_HIGH_PS * 1ps - core_rise_time;
+      lag = lag - period_ns * $floor(lag / period_ns);
+      if (lag > 0.1 * period_ns && lag < 0.6 * period_ns) begin
+        break;
+      end
+      @(negedge fab_clk);
+    end
+    fab_hsel   = 1'b1;
+    fab_haddr  = REG_CONTROL;
+    fab_htrans = 2'b10;
+    fab_hwrite = 1'b1;
+    fab_hsize  = 3'd2;
+    control_writes++;
+    @(posedge fab_clk);
+    address_cycle = core_cycle;
+    if (!fab_hreadyout) begin
+      fail("slave not ready for a placed CONTROL write");
+    end
+  endtask
+
+  task automatic place_data_phase(input logic [31:0] value);
+    @(negedge fab_clk);
+    fab_hsel   = 1'b0;
+    fab_htrans = 2'b00;
+    fab_hwrite = 1'b0;
+    fab_hwdata = value;
+    do begin
+      @(posedge fab_clk);
+    end while (!fab_hreadyout);
+    if (fab_hresp) begin
+      fail($sformatf("placed CONTROL write of 0x%0h got an ERROR response", value));
+    end
+    @(negedge fab_clk);
+  endtask
+
+  // Calibration issues a START on an idle tile and counts the core cycles from
+  // its address phase to the fall of in_ready. Every later calibration must
+  // give the same count, which confirms the phase rule above.
+  task automatic place_calibrate(input logic [31:0] value);
+    longint address_cycle;
+    longint latency;
+
+    place_address_phase(address_cycle);
+    place_data_phase(value);
+    repeat (40) @(negedge core_clk);
+    if (in_ready_fall_cycle <= address_cycle) begin
+      fail("in_ready did not fall after the placed START");
+      return;
+    end
+    latency = in_ready_fall_cycle - address_cycle;
+    if (place_latency < 0) begin
+      place_latency = latency;
+      $display("BENCH NOTE placed START reaches in_ready %0d core cycles after its address phase", latency);
+    end else if (latency != place_latency) begin
+      fail($sformatf("placed START reached in_ready after %0d core cycles, the first after %0d",
+                     latency, place_latency));
+    end
+  endtask
+
+  // A placed CONTROL write releases one held beat, the last beat of the open
+  // input packet or the next readout beat, so that it is taken offset cycles
+  // before the cycle in which in_ready would fall for a START of that write.
+  task automatic place_control(input int offset, input bit sink, input logic [31:0] value,
+                               input logic [127:0] data);
+    beat_t  beat;
+    longint address_cycle;
+    longint release_cycle;
+    longint taken_cycle;
+
+    if (place_latency < 0) begin
+      fail("placed write without calibration");
+      return;
+    end
+    place_address_phase(address_cycle);
+    release_cycle = address_cycle + place_latency - longint'(offset);
+    if (release_cycle < address_cycle + 2) begin
+      fail($sformatf("offset %0d is beyond the %0d cycles of the crossing", offset, place_latency));
+    end
+    if (sink) begin
+      sink_not_before = release_cycle;
+      sink_take_left  = 1;
+      sink_take_mode  = 1'b1;
+    end else begin
+      beat.data = data;
+      beat.last = 1'b1;
+      beat.not_before = release_cycle;
+      source_queue.push_back(beat);
+    end
+    place_data_phase(value);
+
+    repeat (40) @(negedge core_clk);
+    taken_cycle = sink ? out_last_cycle : in_last_cycle;
+    if (taken_cycle != release_cycle) begin
+      fail($sformatf("held beat taken at +%0d, planned for +%0d", taken_cycle - address_cycle,
+                     release_cycle - address_cycle));
+    end
+    $display("BENCH NOTE placed CONTROL 0x%0h at %0d: beat taken at +%0d, in_ready cycle +%0d",
+             value, offset, taken_cycle - address_cycle, place_latency);
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
   initial begin
@@ -889,6 +1017,7 @@ module rxa_tile_tb;
         OP_SINK_TAKE: begin
           sink_take_mode = 1'b1;
           sink_take_left = int'(arg);
+          sink_not_before = 0;
           start_cycle = core_cycle;
           while (sink_take_left > 0) begin
             @(negedge core_clk);
@@ -964,6 +1093,14 @@ module rxa_tile_tb;
 
         OP_RACE_START: begin
           race_start(arg, data);
+        end
+
+        OP_PLACE_CAL: begin
+          place_calibrate(data[31:0]);
+        end
+
+        OP_PLACE: begin
+          place_control(int'(arg), flags[0], mask, data);
         end
 
         default: begin

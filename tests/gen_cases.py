@@ -52,6 +52,8 @@ OP_MARK         = 0x64
 OP_STALL_CHECK  = 0x65
 OP_RACE_CAL     = 0x70
 OP_RACE_START   = 0x71
+OP_PLACE_CAL    = 0x72
+OP_PLACE        = 0x73
 
 TRANS_IDLE   = 0
 TRANS_BUSY   = 1
@@ -1025,7 +1027,7 @@ def test_start():
 
 
 def test_stop():
-    """STOP during a run, checked against every length it can give."""
+    """STOP during a run and against a pending start, with every outcome it can give."""
     bench = Bench("stop", 808)
     rng = bench.rng
     tile = bench.tile
@@ -1060,7 +1062,149 @@ def test_stop():
         bench.emit(OP_SKIP_UNLESS, 0, len(branch.lines), 0, length)
         bench.lines.extend(branch.lines)
     bench.emit(OP_SEL_REQUIRE)
+
+    stop_pending(bench, problem)
     return bench
+
+
+# Offsets of a placed CONTROL write, in core cycles from the beat that ends
+# the pending state to the cycle in which in_ready would fall for a START of
+# that write. A STOP of the same write acts in that cycle. The pending start
+# becomes a run, and the counts of the run before are cleared, in the first
+# 6 cycles after the beat. The sweep from -8 to +8 covers all 6 for any
+# calibration error from 2 cycles early to 9 cycles late.
+PLACE_OFFSETS = range(-8, 9)
+PENDING_STEPS = 30
+BEFORE_STEPS  = 5
+
+
+def stop_pending(bench, problem):
+    """STOP, and START with STOP in one write, against a pending start.
+
+    Replicas evolve on their own with no exchange, so each case reloads one
+    replica of every partition and checks only those. The model of the
+    other replicas is not kept.
+    """
+    rng = bench.rng
+    bench.label("pending program")
+    bench.sink_ready(100)
+    bench.source_idle(0)
+    ladder_t, ladder_b = random_ladder(rng)
+    bench.program(BEFORE_STEPS, 0, rng.randrange(1 << 32), seeds_of(rng), ladder_t, ladder_b,
+                  permutation(rng))
+
+    index = 0
+    for control in (model.CONTROL_STOP, model.CONTROL_START | model.CONTROL_STOP):
+        for kind in ("write", "read"):
+            for offset in PLACE_OFFSETS:
+                pending_case(bench, problem, kind, control, offset, index)
+                index += 1
+
+    # START from idle and STOP in the next access, when no step is complete
+    checked = checked_replicas(index)
+    bench.label("idle start stop")
+    for q in checked:
+        bench.load_replica(q, problem, random_spins(rng), rng.randrange(1 << 24))
+    bench.write(model.REG_STEPS, PENDING_STEPS)
+    bench.clear_irq()
+    bench.start()
+    bench.write(model.REG_CONTROL, model.CONTROL_STOP)
+    bench.tile.run(stop_completed=0)
+    bench.wait_run()
+    bench.status()
+    bench.read(model.REG_STEP_COUNT)
+    bench.read(model.REG_SWAPS)
+    bench.stall_check()
+    for q in checked:
+        bench.read_replica(q)
+
+
+def checked_replicas(index):
+    return [model.PART_REPLICAS * part + (index + part) % model.PART_REPLICAS
+            for part in range(model.PARTITIONS)]
+
+
+def pending_case(bench, problem, kind, control, offset, index):
+    """One placed write against a start pending on an open packet or read.
+
+    The case follows a 5-step run, so STEP_COUNT reads 5 after a cancel.
+    """
+    rng = bench.rng
+    both = bool(control & model.CONTROL_START)
+    name = "%s %s %d" % (kind, "start+stop" if both else "stop", offset)
+    checked = checked_replicas(index)
+
+    # Reload and the run before
+    bench.label("%s load" % name)
+    for q in checked:
+        bench.load_replica(q, problem, random_spins(rng), rng.randrange(1 << 24))
+    bench.write(model.REG_STEPS, BEFORE_STEPS)
+    bench.clear_irq()
+    bench.drain()
+    bench.emit(OP_PLACE_CAL, data=model.CONTROL_START)
+    bench.running = True
+    bench.tile.run()
+    bench.wait_run()
+    bench.read(model.REG_STEP_COUNT, BEFORE_STEPS)
+    bench.write(model.REG_STEPS, PENDING_STEPS)
+
+    # Pending start and the placed write
+    bench.label(name)
+    if kind == "write":
+        packet = bench.replica_packet(checked[index % model.PARTITIONS], problem, random_spins(rng),
+                                      rng.randrange(1 << 24))
+        bench.beats(packet[:-1], last=False)
+        bench.drain()
+        bench.clear_irq()
+        bench.start(effect=False, drain=False)
+        bench.status(model.STATUS_START_PENDING | model.STATUS_IN_PACKET)
+        bench.emit(OP_PLACE, 0, offset, control, packet[-1])
+        bench.tile.in_packet(packet)
+    else:
+        command = model.pack_read_row(rng.randrange(model.SPINS))
+        bench.tile.in_packet(command)
+        readout = bench.tile.out_packets()[0]
+        bench.sink_ready(0)
+        bench.beats(command)
+        bench.sink_take(len(readout) - 1)
+        bench.clear_irq()
+        bench.start(effect=False)
+        bench.status(model.STATUS_START_PENDING | model.STATUS_READ_OPEN)
+        bench.emit(OP_PLACE, 1, offset, control)
+        bench.sink_ready(100)
+        bench.expect(readout)
+    bench.poll(model.REG_STATUS, model.STATUS_RUNNING | model.STATUS_START_PENDING, 0)
+
+    # Outcomes as (note, run, stop_completed)
+    outcomes = [("2", True, 0)]
+    if both:
+        outcomes.append((str(PENDING_STEPS), True, None))
+    else:
+        outcomes.append(("cancel", False, None))
+
+    bench.select_read(model.REG_STEP_COUNT)
+    bench.emit(OP_SEL_CLEAR)
+    for text, runs, stop_completed in outcomes:
+        branch = Bench("stop", 0)
+        branch.tile = copy.deepcopy(bench.tile)
+        branch.note("%s: %s" % (name, text))
+        if runs:
+            branch.running = True
+            branch.tile.run(stop_completed=stop_completed)
+            branch.wait_run()
+        else:
+            branch.read(model.REG_IRQ_STATUS, 0)
+        branch.status()
+        branch.read(model.REG_STEP_COUNT)
+        branch.read(model.REG_SWAPS)
+        if runs:
+            branch.stall_check()
+        for q in checked:
+            branch.read_replica(q)
+        bench.emit(OP_SKIP_UNLESS, 0, len(branch.lines), 0, branch.tile.read_reg(model.REG_STEP_COUNT))
+        bench.lines.extend(branch.lines)
+    bench.emit(OP_SEL_REQUIRE)
+    bench.tile = branch.tile
 
 
 def test_errors():
