@@ -45,9 +45,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [$inst getMaster]
 }
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < 0} {
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
   source $::env(PLATFORM_DIR)/fastroute.tcl
   global_route -start_incremental
+}
+if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence vt_swap -verbose
 
   # The swap also picks stronger cells of another width, whose pins would
@@ -88,6 +92,104 @@ if {$setup_slack < 0} {
     utl::info FLW 975 "The swaps left setup at $end_slack ps against $setup_slack ps before and were dropped."
   }
 }
+
+# ----------------------------------------------------------------------------
+# Hold by slower flavours
+# ----------------------------------------------------------------------------
+# The route repair meets hold on global route parasitics, and the routed
+# wires of T43 took the top's exchange registers 20 ps under hold at FF
+# into the partitions' temperature inputs. Each cell on a path under the
+# margin steps to a slower flavour of its own size (SLVT to LVT, LVT to
+# RVT), which has the same layout. A step is taken back when the setup
+# slack at the outputs of the cell and of its drivers falls under the guard
+# and under what it was.
+set setup_guard 5.0
+set hold_swaps  0
+proc slower_master {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match *$from $master_name]} {
+      set master [[ord::get_db] findMaster [string range $master_name 0 end-[string length $from]]$to]
+      if {$master ne "NULL"} {
+        return $master
+      }
+      return ""
+    }
+  }
+  return ""
+}
+# A cell that drives a clock net is left alone, since it would move the
+# clock of every register below it.
+proc clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc local_setup {cell} {
+  set pins [get_pins -of_objects $cell -filter "direction == output"]
+  foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net ne ""} {
+      lappend pins {*}[get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+  }
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+for {set round 0} {$round < 12 && $hold_slack < $hold_margin} {incr round} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 2000 \
+               -endpoint_path_count 1]
+  set ends {}
+  foreach path $paths {
+    set cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port]} {
+        lappend cells [get_cells -of_objects $pin]
+      }
+    }
+    lappend ends [list [get_property $path endpoint] [lsort -unique $cells]]
+  }
+  set round_swaps 0
+  foreach item $ends {
+    lassign $item endpoint cells
+    foreach cell [lreverse $cells] {
+      if {[get_property $endpoint slack_min] >= $hold_margin} {
+        break
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set old_master [$inst getMaster]
+      set master [slower_master [$old_master getName]]
+      if {$master eq "" || [clock_cell $inst]} {
+        continue
+      }
+      set setup_before [local_setup $cell]
+      $inst swapMaster $master
+      set setup_after [local_setup $cell]
+      if {$setup_after < $setup_guard && $setup_after < $setup_before} {
+        $inst swapMaster $old_master
+      } else {
+        incr round_swaps
+      }
+    }
+  }
+  incr hold_swaps $round_swaps
+  set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 976 "Hold round $round: [llength $ends] endpoints under the margin, $round_swaps slower cells, hold $hold_slack ps."
+  if {!$round_swaps} {
+    break
+  }
+}
+utl::info FLW 977 "$hold_swaps slower cells for hold."
 
 # Every instance that this session created or removed would need a route,
 # which this stage does not make.

@@ -160,17 +160,20 @@ tile-final: tile-stages
 # ----------------------------------------------------------------------------
 # ECO
 # ----------------------------------------------------------------------------
-# Setup is repaired on the routed tile by threshold swaps alone (eco.tcl),
-# which apply_swaps.py makes on the routed database, and the result is
-# written as the fill stage of the variant eco, so that ORFS makes its final
-# report, netlist and GDS as for any other variant.
+# Setup and hold are repaired on the routed tile by threshold swaps alone
+# (eco.tcl), which apply_swaps.py makes on the routed database, and the
+# result is written as the fill stage of the variant eco, so that ORFS makes
+# its final report, netlist and GDS as for any other variant. Hold is
+# repaired to TILE_HOLD_MARGIN on the stage's own extraction, which read
+# T43's hold at FF as sign-off did (-20.5 ps).
 TILE_ECO_RESULT = $(TILE_WORK)/results/asap7/rxa_tile/eco
+TILE_HOLD_MARGIN ?= 5
 
 $(TILE_ECO_RESULT)/6_0_swapped.odb: $(TILE_RESULT)/6_final.odb $(TILE_PROJECT)/flow/rxa_tile/eco.tcl \
                                     $(TILE_PROJECT)/flow/lib/apply_swaps.py
 	rm -f $(TILE_ECO_RESULT)/6_0_eco_swaps.txt
 	$(TILE_LATE_FLOW) FLOW_VARIANT=eco run RUN_SCRIPT=$(TILE_PROJECT)/flow/rxa_tile/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$<
+	  RUN_LOG_NAME_STEM=6_0_eco ECO_ODB=$< ECO_HOLD_MARGIN=$(TILE_HOLD_MARGIN)
 	test -f $(TILE_ECO_RESULT)/6_0_eco_swaps.txt
 	openroad -python -no_init -exit $(TILE_PROJECT)/flow/lib/apply_swaps.py $< \
 	  $(TILE_ECO_RESULT)/6_0_eco_swaps.txt $@
