@@ -154,10 +154,13 @@ for {set round 0} {$round < 12 && $hold_slack < $hold_margin} {incr round} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       if {![get_property $pin is_port]} {
-        lappend cells [get_cells -of_objects $pin]
+        set cell [get_cells -of_objects $pin]
+        if {[lindex $cells end] ne $cell} {
+          lappend cells $cell
+        }
       }
     }
-    lappend ends [list [get_property $path endpoint] [lsort -unique $cells]]
+    lappend ends [list [get_property $path endpoint] $cells]
   }
   set round_swaps 0
   foreach item $ends {
