@@ -156,8 +156,12 @@ export POST_GLOBAL_ROUTE_TCL   = $(BLOCK_DIR)/route_repair.tcl
 # no overflow since the banks were turned (T37), and the partition, routed
 # so, needed seven passes to reach no violation (C13), so the route stops
 # after its seventh pass (the iterations count from 0), and the final stage
-# and a sign-off run still fit in a session. Sign-off counts what it leaves.
+# and a sign-off run still fit in a session. A second detailed route from
+# the routed wires follows it (route_more.tcl) and ends after at most 15
+# passes; sign-off counts what that leaves.
 export DETAILED_ROUTE_END_ITERATION ?= 6
+export DETAILED_ROUTE_MORE_ITERATION ?= 14
+export POST_DETAIL_ROUTE_TCL          = $(BLOCK_DIR)/route_more.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -99,6 +99,7 @@ TILE_CTS_INPUTS       = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/clock_setup.t
                           sdc/rxa_tile_func.sdc) $(TILE_VIEWS)/rxa_partition_fast.lib
 TILE_GRT_INPUTS       = $(addprefix $(TILE_PROJECT)/flow/,rxa_tile/route_setup.tcl rxa_tile/route_repair.tcl \
                           lib/clock_layers.tcl)
+TILE_ROUTE_INPUTS     = $(TILE_PROJECT)/flow/rxa_tile/route_more.tcl
 TILE_FINAL_INPUTS     = $(TILE_PROJECT)/flow/rxa_tile/final_report.tcl
 
 # A section is the text under a ruled title of config.mk. TILE_ADOPT=1
@@ -124,7 +125,7 @@ tile-stages: tile-views
 	@$(call tile_stage,place,Placement,$(TILE_PLACE_INPUTS),3_1_place_gp_skip_io.odb)
 	@$(call tile_stage,cts,Corners Clock%tree,$(TILE_CTS_INPUTS),4_1_cts.odb)
 	@$(call tile_stage,grt,Global%route,$(TILE_GRT_INPUTS),5_1_grt.odb)
-	@$(call tile_stage,route,Detailed%route,,5_2_route.odb)
+	@$(call tile_stage,route,Detailed%route,$(TILE_ROUTE_INPUTS),5_2_route.odb)
 	@$(call tile_stage,final,Finishing,$(TILE_FINAL_INPUTS),5_3_fillcell.odb)
 
 tile-floorplan: tile-stages
