@@ -100,9 +100,12 @@ if {$setup_slack < 0} {
 # wires of T43 took the top's exchange registers 20 ps under hold at FF
 # into the partitions' temperature inputs. Each cell on a path under the
 # margin steps to a slower flavour of its own size (SLVT to LVT, LVT to
-# RVT), which has the same layout. A step is taken back when the setup
-# slack at the outputs of the cell and of its drivers falls under the guard
-# and under what it was.
+# RVT), which has the same layout. The capturing register is left alone,
+# since a slower flavour there raises its own hold time: in T44 such steps
+# on u_exchange.entry_value met hold at FF and missed it at SS. A step is
+# taken back when the endpoint's hold slack does not rise, or when the
+# setup slack at the outputs of the cell and of its drivers falls under
+# the guard and under what it was.
 set setup_guard 5.0
 set hold_swaps  0
 proc slower_master {master_name} {
@@ -165,9 +168,14 @@ for {set round 0} {$round < 12 && $hold_slack < $hold_margin} {incr round} {
   set round_swaps 0
   foreach item $ends {
     lassign $item endpoint cells
+    set capture [expr {[get_property $endpoint is_port] ? "" : [get_cells -of_objects $endpoint]}]
     foreach cell [lreverse $cells] {
-      if {[get_property $endpoint slack_min] >= $hold_margin} {
+      set hold_before [get_property $endpoint slack_min]
+      if {$hold_before >= $hold_margin} {
         break
+      }
+      if {$cell eq $capture} {
+        continue
       }
       set inst [sta::sta_to_db_inst $cell]
       set old_master [$inst getMaster]
@@ -178,7 +186,8 @@ for {set round 0} {$round < 12 && $hold_slack < $hold_margin} {incr round} {
       set setup_before [local_setup $cell]
       $inst swapMaster $master
       set setup_after [local_setup $cell]
-      if {$setup_after < $setup_guard && $setup_after < $setup_before} {
+      if {[get_property $endpoint slack_min] <= $hold_before
+          || ($setup_after < $setup_guard && $setup_after < $setup_before)} {
         $inst swapMaster $old_master
       } else {
         incr round_swaps
