@@ -130,6 +130,9 @@ T38  ff53c5e   tile       sign-off       -92       -3.32      -28  n/a      168 
 C15  d58ecbc   partition  global route   +4.1      n/r        n/r  0        n/a    n/r
 C15  d58ecbc   partition  detail route   -8.8      -0.018     +12  n/a      0      n/r
 C15  d58ecbc   partition  sign-off       -5.0      -0.008     +12  n/a      0      4,061
+C16  51b4399   partition  global route   +4.6      0.0        +15  0        n/a    n/r
+C16  51b4399   partition  detail route   -8.8      -0.018     +12  n/a      0      n/r
+C16  ad55b58   partition  sign-off       -5.0      -0.008     +12  n/a      0      4,061
 T39  a670086   tile       clock tree     -73.5     -3.60      +7.7 n/a      n/a    n/r
 T39  a670086   tile       global route   -152.5    -41.6      -18  0        n/a    n/r
 T40  a670086   tile       clock tree     -71.1     -3.78      +7.9 n/a      n/a    n/r
@@ -150,6 +153,12 @@ T43  c36b8d8   tile       global route   -82.8     -11.20     -14  0        n/a 
 T43  c36b8d8   tile       route repair   -17.3     -0.17      -1.7 0        n/a    n/r
 T43  c36b8d8   tile       detail route   n/r       n/r        n/r  n/a      16     n/r
 T43  c36b8d8   tile       sign-off       -5.7      -0.012     -21  n/a      0      7,425
+T44  ad55b58   tile       clock tree     -175.6    -5.22      +7.5 n/a      n/a    n/r
+T44  ad55b58   tile       global route   -252.4    -63.59     -82  0        n/a    n/r
+T44  ad55b58   tile       route repair   -42.2     -3.23      -5.9 0        n/a    n/r
+T44  2da7e0c   tile       detail route   n/r       n/r        n/r  n/a      148    n/r
+T44  c524f32   tile       second route   n/r       n/r        n/r  n/a      0      n/r
+T44  26b42f3   tile       sign-off       -94.0     -2.661     -4.9 n/a      0      7,717
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -246,6 +255,19 @@ df14d3d, in T40's work area on C15's routed views. T41 is ``make
 signoff`` from a clean clone (``runs/tile_route_trial.rst``, sections 58
 and 59); its route stage ran with c905d45's route repair, whose second
 global route gives the route repair row.
+
+C16 is C15's partition built again from synthesis on a new machine by
+``make partition-views`` from a clean checkout of 51b4399, and repeats
+C15's figures; its sign-off ran at ad55b58 with the locked limits of 22,000
+planned cells (``runs/partition_route.rst``, section 15).
+
+T44 was built from synthesis on C16's routed views in a work area of its
+own: to the global route at ad55b58, the detailed route at 2da7e0c (whose
+change, the ECO stage's hold steps, reaches no earlier stage), and the
+second detailed route and finish at c524f32, the ECO stage at beea9e5
+and the sign-off at 26b42f3; the work area took the second route with
+TILE_ADOPT=1
+(``runs/tile_route_trial.rst``, section 66).
 
 T43 ran c36b8d8 from placement in a work area of its own
 (``build/flow_tile_n``) with T42's synthesis, floorplan and views, on 12

@@ -904,3 +904,42 @@ partition-scan`` passes all 6 chains, and ``make partition-rules`` fails on
 the same 107 trunk pieces off M5 and M6 as C14, with no padding violation.
 The routed picture was not drawn again, since the layout is C14's.
 
+
+15. Run C16
+===========
+
+C16 is C15's partition built again from synthesis on a new machine, from a
+clean checkout of 51b4399 by ``make partition-views`` on 14 threads, with
+nothing else running until its global route ended. Synthesis to the global
+route took 14 minutes, the detailed route 33 minutes and the finish, ECO
+stage and views 9 minutes, 56 minutes in all (C15: 2 h 20 min on 6 to 8
+threads). The detailed route took the same six passes as C15 (14,870,
+3,220, 2,603, 105, 9 and 0 violations), so the router's result does not
+depend on the thread count here, and the wire length repeats to the um
+(250,042 um).
+
+The sign-off ran at ad55b58, whose locked limits plan 22,000 cells for
+the partition, and its size check passes (21,688 logic cells against
+33,000). It reads SIGNOFF OPEN with 24 checks passing, and every figure
+repeats C15's:
+
+================================ =====================
+Figure                           C16
+================================ =====================
+setup WNS at SS                  -5.0 ps (2 ends)
+hold at FF, SS and TT            +12.1, +15.0, +19.9 ps
+clock slew at TT                 137.6 ps (62 pins)
+port skew                        19.9 ps
+static drop on VDD               0.650%
+power                            79.4 mW
+cell area                        4,061 um2
+================================ =====================
+
+``make scan-partition`` passes all 6 chains, and ``make partition-rules``
+fails on the same 107 trunk pieces off M5 and M6 (178.9 um), with no
+padding violation. Views written from the partition's global route
+database, which rest on placement estimates, were compared with C16's
+routed views before the tile was built: the fast view's clock tree path
+read 193.3 to 262.8 ps against the routed 150.2 to 251.1 ps, and the hold
+constraints of the input pins 37 ps higher on average, so the tile was
+built on the routed views alone.
