@@ -3,7 +3,8 @@
 # ============================================================================
 
 # The tile's ECO stage follows the partition's: the routed database is
-# extracted, setup is repaired by threshold swaps alone, and the swaps are
+# extracted, setup is repaired by threshold swaps alone, of data cells and
+# of the clock buffers above the worst paths' registers, and the swaps are
 # written out for apply_swaps.py, which makes them on the routed database
 # outside any tool. The kit's flavours of one cell share a layout, so every
 # wire stays and no route runs.
@@ -297,6 +298,150 @@ if {$setup_slack < 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Setup by clock steps
+# ----------------------------------------------------------------------------
+# The worst paths that the swaps leave run between registers whose clocks
+# leave the tree on different branches, such as the readout buffer's read
+# pointer, on a late leaf, into its head register, on an early one. Such a
+# path gains where the launching register's own branch becomes earlier or
+# the capturing register's own branch later, and a flavour step of the
+# same size does either without touching a wire. For the worst endpoint,
+# each buffer of the launching register's clock path below the point where
+# it meets the capturing register's path steps faster (LVT to SLVT), and
+# each buffer of the capturing path below that point steps slower (SLVT to
+# LVT, LVT to RVT). A step is kept when the worst setup slack rises, hold
+# stays where it was or above the margin, the total negative hold slack
+# does not fall, no top register below the buffer becomes earlier than the
+# earliest or later than the latest top register, and, for a slower step,
+# the slowest edge at the buffer's loads stays under 60 ps at SS or where
+# it was. Ports and partition pins keep their side of the path. The walk
+# moves to the new worst endpoint after each kept step and ends when an
+# endpoint keeps no step.
+
+# The slowest edge at the loads of a cell's outputs
+proc output_slew {cell} {
+  set worst 0.0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if {$slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc clock_path_cells {clock_pin} {
+  set cells {}
+  set cell [clock_driver $clock_pin]
+  while {$cell ne ""} {
+    lappend cells $cell
+    set input [clock_input $cell]
+    set cell [expr {$input eq "" ? "" : [clock_driver $input]}]
+  }
+  return $cells
+}
+proc top_register_clock {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  set cell [get_cells -of_objects $pin]
+  if {![regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return [clock_input $cell]
+}
+proc stepped_master {name faster} {
+  set steps [expr {$faster ? {_ASAP7_75t_L _ASAP7_75t_SL} : {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R}}]
+  foreach {from to} $steps {
+    if {[string match *$from $name]} {
+      return [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+    }
+  }
+  return "NULL"
+}
+
+set arrivals [lsort -real [dict values $arrival]]
+set earliest [lindex $arrivals 0]
+set latest_arrival [lindex $arrivals end]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set skew_steps 0
+set attempts 0
+utl::info FLW 1046 [format "Setup before the clock steps: %.1f ps." $setup_slack]
+while {$setup_slack < 0 && $attempts < 80} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  set launch_clock  [top_register_clock [get_property $path startpoint]]
+  set capture_clock [top_register_clock [get_property $path endpoint]]
+  set launch_cells  [expr {$launch_clock eq "" ? {} : [clock_path_cells $launch_clock]}]
+  set capture_cells [expr {$capture_clock eq "" ? {} : [clock_path_cells $capture_clock]}]
+  set moves {}
+  foreach cell $launch_cells {
+    if {[lsearch -exact $capture_cells $cell] < 0} {
+      lappend moves [list $cell 1]
+    }
+  }
+  foreach cell $capture_cells {
+    if {[lsearch -exact $launch_cells $cell] < 0} {
+      lappend moves [list $cell 0]
+    }
+  }
+  set kept 0
+  foreach move $moves {
+    lassign $move cell faster
+    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set old_master [$inst getMaster]
+    set master [stepped_master [$old_master getName] $faster]
+    if {$master eq "NULL" || [$master getWidth] != [$old_master getWidth]} {
+      continue
+    }
+    incr attempts
+    set slew_before [output_slew $cell]
+    $inst swapMaster $master
+    set branch {}
+    set branch_earliest 1e9
+    set branch_latest -1e9
+    foreach pin [branch_registers $cell] {
+      set value [get_property $pin arrival_max_rise]
+      dict set branch [get_full_name $pin] $value
+      set branch_earliest [expr {min($branch_earliest, $value)}]
+      set branch_latest   [expr {max($branch_latest, $value)}]
+    }
+    set setup_after    [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after     [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set slew_after     [output_slew $cell]
+    if {$setup_after > $setup_slack
+        && ($hold_after >= $hold_slack || $hold_after >= $hold_margin)
+        && $hold_tns_after >= $hold_tns
+        && $branch_earliest >= $earliest && $branch_latest <= $latest_arrival
+        && ($faster || $slew_after <= 60.0 || $slew_after <= $slew_before)} {
+      set arrival     [dict merge $arrival $branch]
+      set setup_slack $setup_after
+      set hold_slack  $hold_after
+      set hold_tns    $hold_tns_after
+      incr skew_steps
+      set kept 1
+      break
+    }
+    $inst swapMaster $old_master
+  }
+  if {!$kept} {
+    break
+  }
+}
+utl::info FLW 1047 [format "%d clock steps for setup in %d attempts, setup %.1f ps, hold %.1f ps." \
+  $skew_steps $attempts $setup_slack $hold_slack]
+
+# ----------------------------------------------------------------------------
 # Hold by slower flavours
 # ----------------------------------------------------------------------------
 # The route repair meets hold on global route parasitics, and routed wires
@@ -314,22 +459,6 @@ if {$setup_slack < 0} {
 set setup_guard 5.0
 set slew_guard  288.0
 set hold_swaps  0
-proc output_slew {cell} {
-  set worst 0.0
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    set net [get_nets -quiet -of_objects $output]
-    if {$net eq ""} {
-      continue
-    }
-    foreach pin [get_pins -quiet -of_objects $net] {
-      set slew [get_property $pin slew_max]
-      if {$slew ne "INF" && $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  return $worst
-}
 proc slower_master {master_name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match *$from $master_name]} {

@@ -10,6 +10,9 @@
 #
 #   - repair_design buffers every net over the slew, capacitance or fanout
 #     limit;
+#   - each net with a pin still over the slew limit, most often a wire
+#     that runs round the banks, gets a buffer half way along it, and
+#     repair_design runs again for the nets that those buffers make;
 #   - each hold endpoint still under the margin gets a delay buffer of its
 #     own in front of its pin, where its setup slack allows one;
 #   - only the new and resized cells move in legalisation;
@@ -34,14 +37,6 @@ set results $::env(RESULTS_DIR)
 set block   [ord::get_db_block]
 set margin  $::env(ECO_HOLD_MARGIN)
 
-# The swaps changed masters alone, so the threshold stage's extraction of
-# the same wires still holds, and it is read rather than made again: a
-# database written after an extraction in its session makes the next
-# detailed route rework every net of the tile.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-
 proc report_state {title} {
   # OpenROAD 26Q2 stopped in sta::max_fanout_violation_count on this
   # database (signal 11), so fanout is not counted here.
@@ -49,13 +44,26 @@ proc report_state {title} {
     $title [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
-report_state "Buffers start"
 
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set ::env(TILE_ECO) 1
 source $::env(BLOCK_DIR)/route_setup.tcl
 global_route -start_incremental
+
+# The swaps changed masters alone, so the threshold stage's extraction of
+# the same wires still holds, and it is read rather than made again: a
+# database written after an extraction in its session makes the next
+# detailed route rework every net of the tile. The placement estimate is
+# made first and then overwritten by the extraction: it makes placement
+# the repairs' source of parasitics, so that a net that they change is
+# estimated again rather than left without wire. Both come after the
+# edits above, which the estimate would otherwise count as changes.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_state "Buffers start"
 
 # Each cell's master, place and signal nets before the repairs
 proc cell_state {inst} {
@@ -77,6 +85,115 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_state "After the design repair"
+
+# ----------------------------------------------------------------------------
+# Long routed wires
+# ----------------------------------------------------------------------------
+# repair_design plans its repeaters on each net's Steiner tree, so a net
+# whose routed wire runs round the banks at several times that length keeps
+# its slow edges. On the routed wires read above, each net with a pin still
+# over the kit's 320 ps limit gets one buffer half way between its driver
+# and the pins over the limit, which then drives those pins alone. Where
+# the driver's own output is over the limit, its far loads (at least half
+# the distance of its farthest load) move to the buffer. The nets that the
+# buffers make are estimated on placement, and a second design repair
+# buffers any of them that is too long.
+proc pin_center {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc pin_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+# The pins over the limit, read from the slew check's report. A line that
+# is neither a heading nor a pin stops the stage.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set names {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+        || [regexp {^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "slew check line not understood: $line"
+    }
+    lappend names $name
+  }
+  set pins {}
+  foreach name [lsort -unique $names] {
+    # A bus bit of a partition pin matches as written, and a register
+    # whose name holds brackets matches with them escaped.
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      regsub -all {([][])} $name {\\\1} pattern
+      set pin [get_pins -quiet $pattern]
+    }
+    if {[llength $pin] != 1} {
+      error "slew check pin $name not found"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set far_nets [dict create]
+foreach pin [slew_violators] {
+  set net [get_nets -of_objects $pin]
+  dict lappend far_nets [get_full_name $net] $pin
+}
+set far_buffers 0
+foreach net_name [dict keys $far_nets] {
+  set pins [dict get $far_nets $net_name]
+  set net [get_nets -of_objects [lindex $pins 0]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    utl::warn FLW 1043 "Net $net_name has [llength $driver] drivers and keeps its wire."
+    continue
+  }
+  if {[[[sta::sta_to_db_pin $driver] getNet] getSigType] eq "CLOCK"} {
+    utl::warn FLW 1045 "Clock net $net_name is over the slew limit and left to the clock checks."
+    continue
+  }
+  set origin [pin_center $driver]
+  set loads {}
+  set farthest 0
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    set distance [pin_distance $origin [pin_center $load]]
+    lappend loads [list $load $distance]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  set moved {}
+  foreach item $loads {
+    lassign $item load distance
+    if {[lsearch -exact $pins $load] >= 0 || ([lsearch -exact $pins $driver] >= 0 && $distance >= $farthest / 2)} {
+      lappend moved $load
+    }
+  }
+  if {![llength $moved]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach load $moved {
+    lassign [pin_center $load] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set units [$block getDbUnitsPerMicron]
+  set x [expr {([lindex $origin 0] + $x / [llength $moved]) / (2.0 * $units)}]
+  set y [expr {([lindex $origin 1] + $y / [llength $moved]) / (2.0 * $units)}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $moved -location [list $x $y] \
+    -buffer_name eco_far_$far_buffers -net_name eco_far_$far_buffers
+  incr far_buffers
+}
+utl::info FLW 1044 "$far_buffers buffers half way along long routed wires."
+report_state "After the long-wire buffers"
+repair_design -slew_margin 10 -cap_margin 10
+report_state "After the second design repair"
 
 # ----------------------------------------------------------------------------
 # Hold endpoints under the margin
