@@ -441,6 +441,89 @@ while {$setup_slack < 0 && $attempts < 80} {
 utl::info FLW 1047 [format "%d clock steps for setup in %d attempts, setup %.1f ps, hold %.1f ps." \
   $skew_steps $attempts $setup_slack $hold_slack]
 
+# The stage loads both corners, and the SDC's port budgets then refer to a
+# register nearer the mean of both than sign-off's, which times SS alone:
+# on T47d's tile the stage referred to a register 14.7 ps earlier at SS,
+# and read the paths from the readout port out_ready that much better.
+# The walk above sees only the worst endpoint, so the endpoints within
+# that margin of a miss are walked too, in order of slack: a step is kept
+# on the same terms, except that it must raise that endpoint's slack and
+# leave the worst setup slack no lower.
+set endpoint_margin 20.0
+set endpoint_steps 0
+set paths [find_timing_paths -path_delay max -slack_max $endpoint_margin -group_path_count 1000 \
+             -endpoint_path_count 1 -sort_by_slack]
+set ends [lmap path $paths {list [get_property $path startpoint] [get_property $path endpoint]}]
+foreach item $ends {
+  if {$attempts >= 200} {
+    break
+  }
+  lassign $item start end
+  set launch_clock  [top_register_clock $start]
+  set capture_clock [top_register_clock $end]
+  set launch_cells  [expr {$launch_clock eq "" ? {} : [clock_path_cells $launch_clock]}]
+  set capture_cells [expr {$capture_clock eq "" ? {} : [clock_path_cells $capture_clock]}]
+  set moves {}
+  foreach cell $launch_cells {
+    if {[lsearch -exact $capture_cells $cell] < 0} {
+      lappend moves [list $cell 1]
+    }
+  }
+  foreach cell $capture_cells {
+    if {[lsearch -exact $launch_cells $cell] < 0} {
+      lappend moves [list $cell 0]
+    }
+  }
+  foreach move $moves {
+    lassign $move cell faster
+    set end_slack [get_property $end slack_max]
+    if {$end_slack >= $endpoint_margin || $attempts >= 200} {
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV)} [get_property $cell ref_name]]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set old_master [$inst getMaster]
+    set master [stepped_master [$old_master getName] $faster]
+    if {$master eq "NULL" || [$master getWidth] != [$old_master getWidth]} {
+      continue
+    }
+    incr attempts
+    set slew_before [output_slew $cell]
+    $inst swapMaster $master
+    set branch {}
+    set branch_earliest 1e9
+    set branch_latest -1e9
+    foreach pin [branch_registers $cell] {
+      set value [get_property $pin arrival_max_rise]
+      dict set branch [get_full_name $pin] $value
+      set branch_earliest [expr {min($branch_earliest, $value)}]
+      set branch_latest   [expr {max($branch_latest, $value)}]
+    }
+    set end_after      [get_property $end slack_max]
+    set setup_after    [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold_after     [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set slew_after     [output_slew $cell]
+    if {$end_after > $end_slack && $setup_after >= $setup_slack
+        && ($hold_after >= $hold_slack || $hold_after >= $hold_margin)
+        && $hold_tns_after >= $hold_tns
+        && $branch_earliest >= $earliest && $branch_latest <= $latest_arrival
+        && ($faster || $slew_after <= 60.0 || $slew_after <= $slew_before)} {
+      set arrival     [dict merge $arrival $branch]
+      set setup_slack $setup_after
+      set hold_slack  $hold_after
+      set hold_tns    $hold_tns_after
+      incr endpoint_steps
+    } else {
+      $inst swapMaster $old_master
+    }
+  }
+}
+utl::info FLW 1048 [format "%d clock steps for endpoints within %.0f ps, %d attempts in all, setup %.1f ps, hold %.1f ps." \
+  $endpoint_steps $endpoint_margin $attempts $setup_slack $hold_slack]
+
 # ----------------------------------------------------------------------------
 # Hold by slower flavours
 # ----------------------------------------------------------------------------
