@@ -97,7 +97,7 @@ Pads over the tile         52 (13 x 4)          52 (13 x 4)
 Feed points                1,248                1,248
 ========================== ==================== ====================
 
-With these bumps the sign-off of run T46 reads a drop of 0.793% on VDD and
+With these bumps the sign-off of run T48 reads a drop of 0.793% on VDD and
 0.883% on VSS in the top's grid, against its 1.4%. The figures are
 estimates, because they rest on the typical-only model of the coupling
 banks (SRAM).

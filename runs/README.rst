@@ -178,6 +178,13 @@ T46  b947045   tile       detail route   n/r       n/r        n/r  n/a      324 
 T46  b947045   tile       second route   n/r       n/r        n/r  n/a      325    n/r
 T46  b947045   tile       route again    n/r       n/r        n/r  n/a      0      n/r
 T46  7d3febd   tile       sign-off       -29.4     -0.401     +5.3 n/a      0      7,784
+T47a n/r       tile       ECO trial      -16.9     -0.126     +3.9 n/a      0      n/r
+T47b n/r       tile       ECO trial      -36.7     -0.712     +4.2 n/a      0      n/r
+T47c n/r       tile       ECO trial      -58.5     -1.469     +5.3 n/a      0      n/r
+T47d n/r       tile       ECO trial      -21.3     -0.390     +5.3 n/a      0      n/r
+T47f n/r       tile       ECO trial      -17.9     -0.233     +5.6 n/a      0      n/r
+T47  2a66a97   tile       sign-off       -21.3     -0.390     +5.3 n/a      0      7,785
+T48  3013ac1   tile       sign-off       -17.9     -0.233     +5.6 n/a      0      7,789
 I1   n/r       partition  IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I1   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
 I2   n/r       tile       IR estimate    n/a       n/a        n/a  n/a      n/a    n/a
@@ -312,6 +319,16 @@ and sign-off at 7d3febd, whose change reaches only the ECO stage
 route stage's seventh pass, its second route row the end of
 ``route_more.tcl``, and its route again row the end of
 ``route_again.tcl``; the ECO stage's own route of its buffers ended at 0.
+
+T47a to T47f ran the ECO stage on copies of T46's work area, from
+fd685d4 or 2a66a97 with uncommitted changes to the two ECO scripts
+(``runs/tile_route_trial.rst``, section 75); T47e was stopped before its
+route and has no row. Their rows are ``signoff run --only timing`` on the
+result, and their DRC column the ECO route's last pass. T47 and T48 ran
+the ECO stage's targets of ``flow/rxa_tile/tile.mk`` on copies of T46's
+work area up to its finished route, from clean checkouts of 2a66a97 and
+3013ac1, on 14 threads; sign-off and the checks followed from the same
+checkouts (section 76).
 
 T43 ran c36b8d8 from placement in a work area of its own
 (``build/flow_tile_n``) with T42's synthesis, floorplan and views, on 12

@@ -21,16 +21,16 @@ rxa_tile,bench_busy_start_ns,5379.5
 rxa_tile,bench_cycles,11512
 rxa_tile,bench_stall_pct,16.662
 rxa_tile,bench_trials_per_cycle,128
-rxa_tile,cell_area_um2,7783.59
+rxa_tile,cell_area_um2,7788.93
 rxa_tile,core_area_um2,83440.2
 rxa_tile,die_area_um2,83828.2
 rxa_tile,excepted_endpoints,372
 rxa_tile,exceptions,20
-rxa_tile,hold_slack_ns,0.005305
+rxa_tile,hold_slack_ns,0.005633
 rxa_tile,max_delays_ns,13.437
 rxa_tile,period_ns,0.937
-rxa_tile,power_mw,418.636
-rxa_tile,setup_slack_ns,-0.02944
+rxa_tile,power_mw,418.665
+rxa_tile,setup_slack_ns,-0.017884
 rxa_tile,synth_cells,41438
 rxa_tile,timed_endpoints,33507
-rxa_tile,wire_length_um,1.00902e+06
+rxa_tile,wire_length_um,1.00895e+06
